@@ -3,11 +3,18 @@ THREADS ?= 4
 SDC ?= constraints/$(DESIGN)/func.sdc
 PARTITION := lane_quad
 PARTITION_SDC ?= constraints/$(PARTITION)/func.sdc
-BUILD := build/$(DESIGN)
+# The top can start early from the partition's views of its clock tree stage
+# (PARTITION_SOURCE=6_cts), in a build folder of its own; its hold is judged
+# only on the final views, whose clock latency differs.
+PARTITION_SOURCE ?= 8_final
+VIEW_SOURCE ?= 8_final
+BUILD := build/$(DESIGN)$(if $(and $(filter alavus_xbar,$(DESIGN)),$(filter-out 8_final,$(PARTITION_SOURCE))),_$(PARTITION_SOURCE))
+VIEW_DIR := $(BUILD)/views$(if $(filter-out 8_final,$(VIEW_SOURCE)),_$(VIEW_SOURCE))
+PARTITION_VIEW_DIR := build/$(PARTITION)/views$(if $(filter-out 8_final,$(PARTITION_SOURCE)),_$(PARTITION_SOURCE))
 
 RTL_FILES := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-export DESIGN THREADS SDC BUILD RTL_FILES
+export DESIGN THREADS SDC BUILD RTL_FILES VIEW_SOURCE VIEW_DIR PARTITION_VIEW_DIR
 
 SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))
 SETTINGS := flow/settings/$(DESIGN).tcl
@@ -47,11 +54,13 @@ VIEW_CORNERS := slow typical fast
 PARTITION_VIEWS :=
 PARTITION_LAYOUT :=
 ifeq ($(DESIGN),alavus_xbar)
-PARTITION_VIEWS := build/$(PARTITION)/views/$(PARTITION).lef \
-  $(foreach corner,$(VIEW_CORNERS),build/$(PARTITION)/views/$(PARTITION)_$(corner).lib)
+PARTITION_VIEWS := $(PARTITION_VIEW_DIR)/$(PARTITION).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEW_DIR)/$(PARTITION)_$(corner).lib)
 PARTITION_LAYOUT := build/$(PARTITION)/final.gds
-$(PARTITION_VIEWS) $(PARTITION_LAYOUT) &: FORCE
-	$(MAKE) views DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
+$(PARTITION_VIEWS) &: FORCE
+	$(MAKE) views DESIGN=$(PARTITION) SDC=$(PARTITION_SDC) VIEW_SOURCE=$(PARTITION_SOURCE)
+$(PARTITION_LAYOUT): FORCE
+	$(MAKE) final DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 endif
 
 # CONTENT STAMPS
@@ -94,9 +103,9 @@ $(BUILD)/stamps/final: $(BUILD)/7_route.odb $(PARTITION_LAYOUT) FORCE
 	@$(STAMP) $@ "TIMING,CLOCK TREE,FINISHING" $(SETTINGS) $< $(PARTITION_LAYOUT) $(SDC_FILES) $(LOAD) \
 	  flow/scripts/final.tcl flow/scripts/stream.py flow/scripts/stage_report.tcl flow/scripts/supply_check.tcl
 
-$(BUILD)/stamps/views: $(BUILD)/8_final.odb FORCE
-	@$(STAMP) $@ TIMING,VIEWS $(SETTINGS) $< $(BUILD)/final.spef $(SDC_FILES) $(LOAD) flow/scripts/abstract.tcl \
-	  flow/scripts/timing_model.tcl
+$(BUILD)/stamps/views_$(VIEW_SOURCE): $(BUILD)/$(VIEW_SOURCE).odb FORCE
+	@$(STAMP) $@ TIMING,VIEWS $(SETTINGS) $< $(if $(filter 8_final,$(VIEW_SOURCE)),$(BUILD)/final.spef) \
+	  $(SDC_FILES) $(LOAD) flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
 
 # STAGES
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
@@ -136,15 +145,15 @@ $(BUILD)/8_final.odb $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.spef &: 
 	$(call openroad,8_final,flow/scripts/final.tcl)
 
 # Each corner's timing model is written in a session of its own.
-VIEWS := $(BUILD)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 
 views: $(VIEWS)
 
-$(VIEWS) &: $(BUILD)/stamps/views
-	$(call openroad,views_abstract,flow/scripts/abstract.tcl)
-	$(call openroad,views_slow,flow/scripts/timing_model.tcl,VIEW_CORNER=slow)
-	$(call openroad,views_typical,flow/scripts/timing_model.tcl,VIEW_CORNER=typical)
-	$(call openroad,views_fast,flow/scripts/timing_model.tcl,VIEW_CORNER=fast)
+$(VIEWS) &: $(BUILD)/stamps/views_$(VIEW_SOURCE)
+	$(call openroad,views_$(VIEW_SOURCE)_abstract,flow/scripts/abstract.tcl)
+	$(call openroad,views_$(VIEW_SOURCE)_slow,flow/scripts/timing_model.tcl,VIEW_CORNER=slow)
+	$(call openroad,views_$(VIEW_SOURCE)_typical,flow/scripts/timing_model.tcl,VIEW_CORNER=typical)
+	$(call openroad,views_$(VIEW_SOURCE)_fast,flow/scripts/timing_model.tcl,VIEW_CORNER=fast)
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_DB ?= $(BUILD)/5_place.odb

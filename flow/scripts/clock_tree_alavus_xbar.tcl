@@ -105,7 +105,7 @@ set middle_x [expr {($west_branch_x + $east_branch_x) / 2}]
 
 lassign [$core_port getFirstPinLocation] found port_x port_y
 set port_x [expr {max($port_x, [[$block getCoreArea] xMin])}]
-set register_roots [lmap iterm [$core_net getITerms] {$iterm}]
+set register_roots [$core_net getITerms]
 set segments [expr {int(ceil(($middle_x - $port_x) / ($trunk_spacing * $dbu)))}]
 set net $core_net
 for {set index 0} {$index < $segments} {incr index} {
@@ -159,7 +159,7 @@ proc view_latency {path} {
   set scale [expr {$unit eq "ps" ? 1e-12 : 1e-9}]
   set values {}
   foreach {match kind value} [regexp -all -inline \
-    {timing_type\s*:\s*(min|max)_clock_tree_path\s*;.*?cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"} $text] {
+    {timing_type\s*:\s*(min|max)_clock_tree_path\s*;[^\}]*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"} $text] {
     dict lappend values $kind [expr {$value * $scale}]
   }
   if {![dict exists $values min] || ![dict exists $values max]} {
@@ -207,7 +207,7 @@ proc delay_ahead {name net loads} {
 }
 
 set balance_corner [lindex $closing_corners 0]
-set partition_view build/[lindex $hardened_blocks 0]/views/[lindex $hardened_blocks 0]_$balance_corner.lib
+set partition_view $::env(PARTITION_VIEW_DIR)/[lindex $hardened_blocks 0]_$balance_corner.lib
 set partition_latency [view_latency $partition_view]
 set_propagated_clock [all_clocks]
 
@@ -244,13 +244,20 @@ if {abs($gap) >= $balance_tolerance} {
   error [format "the top's registers stay %.1f ps from the partitions' after %d delay buffers" $gap $balance_steps]
 }
 
+# clk_axi starts some 400 ps ahead, so each step adds nine tenths of the
+# buffers that the last step's delay per buffer says the gap holds. A long
+# chain's buffers come out slower than the first one.
 set axi_feed $axi_net
+set buffer_delay 0
 for {set step 0} {$step < $balance_steps} {incr step} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set core [mean_clock_arrival clk_core $balance_corner]
   set axi [mean_clock_arrival clk_axi $balance_corner]
   set gap [expr {$core - $axi}]
+  if {$step > 0} {
+    set buffer_delay [expr {($axi - $previous_axi) / $count}]
+  }
   puts $report [format "step %2d  clk_core registers %6.1f ps  clk_axi registers %6.1f ps  gap %6.1f ps" \
     $step $core $axi $gap]
   if {abs($gap) < $balance_tolerance} {
@@ -259,8 +266,12 @@ for {set step 0} {$step < $balance_steps} {incr step} {
   if {$gap < 0} {
     error [format "clk_axi reaches its registers %.1f ps after clk_core" [expr {-$gap}]]
   }
-  set loads [lmap iterm [$axi_feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-  set axi_feed [delay_ahead clk_axi_delay_$step $axi_feed $loads]
+  set count [expr {$buffer_delay > 0 ? max(1, int(0.9 * $gap / $buffer_delay)) : 1}]
+  for {set index 0} {$index < $count} {incr index} {
+    set loads [lmap iterm [$axi_feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set axi_feed [delay_ahead clk_axi_delay_${step}_$index $axi_feed $loads]
+  }
+  set previous_axi $axi
 }
 if {abs($gap) >= $balance_tolerance} {
   error [format "clk_axi stays %.1f ps ahead of clk_core after %d delay buffers" $gap $balance_steps]

@@ -34,7 +34,7 @@ foreach obstruction [$block getObstructions] {
 }
 write_def $build_dir/final.def
 set stream_lefs [concat $tech_lef $cell_lefs [lmap master $memory_masters {string cat $lef_dir/$master.lef}] \
-  [lmap hardened $hardened_blocks {string cat build/$hardened/views/$hardened.lef}]]
+  [lmap hardened $hardened_blocks {string cat $::env(PARTITION_VIEW_DIR)/$hardened.lef}]]
 set stream_layouts [concat $cell_layouts [lmap hardened $hardened_blocks {string cat build/$hardened/final.gds}]]
 exec klayout -zz -r flow/scripts/stream.py -rd design=$design -rd def_file=$build_dir/final.def \
   -rd tech_file=$layer_map_tech -rd lef_files=[join $stream_lefs] -rd layout_files=[join $stream_layouts] \

@@ -22,7 +22,7 @@ foreach corner $timing_corners {
     read_liberty -corner $corner $lib_dir/$master.lib
   }
   foreach hardened $hardened_blocks {
-    read_liberty -corner $corner build/$hardened/views/${hardened}_$corner.lib
+    read_liberty -corner $corner $::env(PARTITION_VIEW_DIR)/${hardened}_$corner.lib
   }
 }
 
@@ -36,7 +36,7 @@ if {[file extension $stage_input] eq ".v"} {
     read_lef $lef_dir/$master.lef
   }
   foreach hardened $hardened_blocks {
-    read_lef build/$hardened/views/$hardened.lef
+    read_lef $::env(PARTITION_VIEW_DIR)/$hardened.lef
   }
   read_verilog $stage_input
   link_design $design
