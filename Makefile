@@ -32,7 +32,7 @@ define openroad
 	echo "$(1) $$(($$(date +%s) - start)) s at $(THREADS) threads" > $(BUILD)/logs/$(1).runtime
 endef
 
-.PHONY: synth floorplan pdn gpl place cts route final views check check-bad-input image ci signoff FORCE
+.PHONY: synth floorplan pdn gpl place cts route final views handoff check check-bad-input image ci signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -155,6 +155,21 @@ $(VIEWS) &: $(BUILD)/stamps/views_$(VIEW_SOURCE)
 	$(call openroad,views_$(VIEW_SOURCE)_typical,flow/scripts/timing_model.tcl,VIEW_CORNER=typical)
 	$(call openroad,views_$(VIEW_SOURCE)_fast,flow/scripts/timing_model.tcl,VIEW_CORNER=fast)
 
+# HAND-OFF
+# GDS, abstract, timing views, netlist, parasitics, constraints and the pin
+# order of a finished level, in one folder.
+HANDOFF := build/handoff/$(DESIGN)
+
+handoff: $(VIEWS) $(BUILD)/8_final.odb
+	@mkdir -p $(HANDOFF)/constraints
+	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(BUILD)/final.spef $(HANDOFF)/$(DESIGN).spef
+	cp $(VIEWS) $(HANDOFF)/
+	cp $(SDC_FILES) $(HANDOFF)/constraints/
+	PIN_ORDER=$(HANDOFF)/$(DESIGN).pins openroad -exit -no_init -log $(BUILD)/logs/pin_order.log \
+	  flow/scripts/pin_order.tcl > /dev/null
+
 # FLOORPLAN AND SCAN CHECK
 CHECK_DB ?= $(BUILD)/5_place.odb
 export CHECK_DB
@@ -185,6 +200,8 @@ signoff:
 	$(MAKE) final DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 	$(MAKE) views DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 	$(MAKE) final DESIGN=alavus_xbar SDC=constraints/alavus_xbar/func.sdc
+	$(MAKE) handoff DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
+	$(MAKE) handoff DESIGN=alavus_xbar SDC=constraints/alavus_xbar/func.sdc
 	$(MAKE) -f flow/signoff.mk signoff-whole
 
 # CONTINUOUS INTEGRATION

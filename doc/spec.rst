@@ -241,7 +241,8 @@ The injection queue's read side looks at its head entry.
 
 Insert
   Consecutive insert entries form a run, which ends at an entry with ``run
-  end`` set or when ``INJECT_DEPTH`` entries are queued. A run is played whole:
+  end`` set, at an entry of another kind queued behind it, or when
+  ``INJECT_DEPTH`` entries are queued. A run is played whole:
   it starts only when it is complete in the queue, between frames (after an EOF
   has been sent or before the first SOF), and when the FIFO's fill plus the
   run's length plus one is at most ``ELASTIC_DEPTH``. While a run plays, its

@@ -217,11 +217,12 @@ class TransmitLane:
         self.discarded = 0
 
     # QUEUE READ SIDE
+    # A queued non-insert entry closes the run of inserts ahead of it.
     def _run(self):
         run = []
         for entry in self.queue:
             if entry.opcode != OP_INSERT:
-                return None
+                return run
             run.append(entry)
             if entry.run_end or len(run) == INJECT_DEPTH:
                 return run

@@ -164,6 +164,14 @@ def test_elastic_marks():
     assert lane.step(None, slot=True)[0] == word
 
 
+def test_elastic_marks_reset_value():
+    lane = TransmitLane(DEPTH)
+    for _ in range(6):
+        lane.step(ALIGN_WORD)
+    assert len(lane.fifo) == 4 and lane.align_deleted == 2
+    assert lane.step(None, slot=True)[0] == ALIGN_WORD and lane.align_inserted == 0
+
+
 def test_insert_run_between_frames():
     lane = TransmitLane(DEPTH)
     stream = frame(range(1, 7)) + [ALIGN_WORD] * 4
@@ -187,6 +195,17 @@ def test_insert_room_check():
         lane.step(None, entry)
     assert lane.step(None, slot=True)[0] == stream_word(0)
     assert lane.step(None, slot=True)[0] == run[0].word()
+
+
+def test_insert_run_ends_before_other_entry():
+    lane = TransmitLane(DEPTH)
+    run = [Entry(index, False, 1, OP_INSERT) for index in range(3)]
+    for entry in run:
+        lane.step(None, entry)
+    assert lane.step(None, slot=True)[0] == ALIGN_WORD
+    lane.step(None, Entry(0x4E4F5000, False, 1, OP_NOP))
+    sent = [lane.step(None, slot=True)[0] for _ in range(5)]
+    assert sent == [entry.word() for entry in run] + [ALIGN_WORD] * 2
 
 
 def test_substitute_anchored():

@@ -1298,6 +1298,21 @@ module alavus_xbar_tb;
     end
   endtask
 
+  // Clears every counter while nothing counts, so that each clear must act on its own, then reads them.
+  task automatic clear_counters();
+    for (int index = 0; index < 16; index++) begin
+      for (int register_index = 8; register_index <= 14; register_index++)
+        reg_write(lane_address(index, register_index), 32'h0);
+      reg_write(16'h0140 + 16'(4 * index), 32'h0);
+    end
+    wait_cycles(WRITE_WINDOW);
+    for (int index = 0; index < 16; index++) begin
+      for (int register_index = 8; register_index <= 14; register_index++)
+        check_read(lane_address(index, register_index));
+      check_read(16'h0140 + 16'(4 * index));
+    end
+  endtask
+
   task automatic wait_entries_done(int limit);
     for (int count = 0; count < limit; count++) begin
       bit pending;
@@ -1520,6 +1535,8 @@ module alavus_xbar_tb;
       source[lane].finish = 1;
     wait_cycles(300);
     run_each_length();
+    run_before_other_entry();
+    run_over_stale_entries();
     check_read(16'h0004);
     check_read(16'h0204);
     check_read(16'h0214);
@@ -1537,6 +1554,39 @@ module alavus_xbar_tb;
       wait_sequence(1);
       wait_entries_done(800);
     end
+    check_entries_done();
+  endtask
+
+  // Runs of every length up to eleven, each the tail of eleven inserts and closed by the NOP after them,
+  // which has no run end. A one-word run ends each sequence, and the NOP's dword must never be sent.
+  task automatic run_before_other_entry();
+    for (int link = 0; link < 2; link++) begin
+      for (int count = 0; count < 11; count++)
+        write_entry(link, count, make_entry(OP_INSERT, HARD_RESET ^ 32'(count << 20), 1'b1, 8'hFF));
+      write_entry(link, 11, make_entry(OP_NOP, 32'h4E4F_5000, 1'b0, 8'hFF));
+      write_entry(link, 12, make_entry(OP_INSERT, HARD_RESET ^ 32'h00FF_FF00, 1'b1, 8'hFF, 1'b0, 1'b1));
+    end
+    for (int length = 0; length <= 11; length++) begin
+      for (int link = 0; link < 2; link++)
+        start_sequence(link, 11 - length, 256, 1500);
+      wait_sequence(0);
+      wait_sequence(1);
+      wait_entries_done(800);
+    end
+    check_entries_done();
+  endtask
+
+  // Eleven NOPs over the run of eleven that run_each_length left, then its run of twelve, so that the
+  // queue positions past the run's arrived part hold stale non-insert entries while it fills.
+  task automatic run_over_stale_entries();
+    for (int link = 0; link < 2; link++) begin
+      for (int count = 0; count < 11; count++)
+        write_entry(link, 155 + count, make_entry(OP_NOP, 32'h0, 1'b0, 8'hFF));
+      start_sequence(link, 155, 256, 1500);
+    end
+    wait_sequence(0);
+    wait_sequence(1);
+    wait_entries_done(800);
     check_entries_done();
   endtask
 
@@ -1580,9 +1630,11 @@ module alavus_xbar_tb;
       reg_write(lane_address(index, 0), 32'h000);
     wait_cycles(80);
     check_counters();
+    clear_counters();
   endtask
 
-  // Every kind of burst on every lane, half of them idle and half carrying frames at 12 Gb/s.
+  // Every kind of burst on every lane index of the quads, half of the lanes idle and half carrying frames
+  // at 12 Gb/s.
   task automatic test_burst();
     for (int index = 0; index < 16; index++) begin
       configure_output(index, straight_source(index), 3, 10);
@@ -1597,7 +1649,7 @@ module alavus_xbar_tb;
     for (int link = 0; link < 2; link++) begin
       for (int lane = 0; lane < 8; lane++)
         write_entry(link, lane, make_entry(OP_BURST, 32'h0, 1'b0, 8'(1 << lane), 0, 0,
-                                           16'((lane + link) % 4)));
+                                           16'((lane + link + 2 * (lane / 4)) % 4)));
       write_entry(link, 8, make_entry(OP_WAIT, 32'h0, 1'b0, 8'hFF, 0, 0, 16'd1100));
       write_entry(link, 9, make_entry(OP_WAIT, 32'h0, 1'b0, 8'h0F, 0, 0, 16'd0));
       write_entry(link, 10, make_entry(OP_INSERT, HARD_RESET, 1'b1, 8'hFF, 1'b1, 1'b1));
@@ -1750,6 +1802,19 @@ module alavus_xbar_tb;
         source_frames(lane, 3, 10);
       wait_cycles(200);
     end
+
+    // A one-cycle reset with a word received in every cycle on every lane. With no slots, each output's
+    // FIFO stands at the high mark and deletes an ALIGN in every cycle up to the reset.
+    for (int lane = 0; lane < 16; lane++) begin
+      source[lane].pace(1, 1);
+      source[lane].mode = 1;
+    end
+    wait_cycles(60);
+    for (int index = 0; index < 16; index++)
+      reg_write(lane_address(index, 1), 32'h0100);
+    wait_cycles(WRITE_WINDOW);
+    core_reset(1, 0);
+    wait_cycles(300);
 
     // Every register back at its reset value
     for (int index = 0; index < 16; index++) begin

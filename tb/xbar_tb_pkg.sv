@@ -575,11 +575,12 @@ package xbar_tb_pkg;
         fifo[index] = '0;
       fifo_head = 0;
       fifo_count = 0;
+      // LANE_ELASTIC reset value
       low_mark = 0;
-      high_mark = 8;
+      high_mark = 4;
       marks_pending = 0;
       pending_low = 0;
-      pending_high = 8;
+      pending_high = 4;
       head = 0;
       head_since = 0;
       lenient_until = 0;
@@ -666,13 +667,14 @@ package xbar_tb_pkg;
       fifo_count = 0;
     endfunction
 
-    // Length of the insert run at the head, or 0 when it is not complete.
+    // Length of the insert run at the head, or 0 when it is not complete. A queued non-insert entry
+    // closes the run of inserts ahead of it.
     function int run_length(LaneEntries entries, int available);
       int length;
       length = 0;
       for (int index = head; index < available; index++) begin
         if (entry_opcode(entries.entry[index]) != OP_INSERT)
-          return 0;
+          return length;
         length++;
         if (entries.entry[index][44] || length == INJECT_DEPTH)
           return length;
