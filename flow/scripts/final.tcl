@@ -56,7 +56,7 @@ source flow/scripts/stage_report.tcl
 # The drop is an estimate at the slow corner with a flat input activity of
 # 0.2. Sign-off takes the workload's activity at the typical corner.
 set_power_activity -input -activity 0.2
-tee -quiet -file $reports/8_final_power.rpt report_power
+tee -quiet -file $reports/8_final_power.rpt [list report_power -scene [lindex $timing_corners 0]]
 foreach net {VDD VSS} {
   tee -quiet -append -file $reports/8_final_power.rpt \
     [list analyze_power_grid -net $net -corner [lindex $timing_corners 0]]

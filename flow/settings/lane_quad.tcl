@@ -56,4 +56,7 @@ set decap_share 0.05              ;# of the free core area
 set route_iterations 64
 
 # FINISHING
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler of a gap must match the implant of the cells beside it, so every
+# flavour's fillers are offered.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
