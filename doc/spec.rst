@@ -456,7 +456,13 @@ alavus_xbar  410.83 x 274.32  5 + 2 x 180.36 + 10 + 10 + 25 um wide, 3:2
 ===========  ===============  ================================================
 
 The band between the partition rows is 77.49 um high and the north gap
-13.23 um. These come from the trial netlist and are fixed at RTL freeze.
+13.23 um.
+
+The RTL is frozen at commit 1348e2a, and both outlines are fixed with it. The
+first full pass to GDS called for no RTL change. At freeze the placed
+partition holds 8,445 um2 of cells and SRAMs in its 15,685 um2 core, which is
+53.8%, and the four channels between partitions are 10.15 um wide (run
+records, First full pass). The outline stays as derived above.
 
 Constraints and budgets
 -----------------------

@@ -72,6 +72,8 @@ signoff-early-%:
 # build/signoff/lane_quad. Both levels are run, and a FAIL or ERROR in either
 # fails the target.
 SIGNOFF_WHOLE_OUT ?= build/signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_FLAGS ?=
 
 signoff-whole:
 	@failed=0; \
@@ -83,5 +85,5 @@ signoff-whole:
 
 signoff-whole-%:
 	@mkdir -p $(SIGNOFF_WHOLE_OUT)
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WHOLE_OUT)/$* 2>&1 | tee $(SIGNOFF_WHOLE_OUT)/$*.log
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_WHOLE_OUT)/$* 2>&1 | tee $(SIGNOFF_WHOLE_OUT)/$*.log
 	@tail -n 1 $(SIGNOFF_WHOLE_OUT)/$*.log | grep -Eq '^SIGNOFF (PASS|OPEN)\b' || { echo "$(SIGNOFF_WHOLE_OUT)/$*.log ends with: $$(tail -n 1 $(SIGNOFF_WHOLE_OUT)/$*.log)"; exit 1; }

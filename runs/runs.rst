@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something. Slack is the worst setup slack at SS
 in ``func`` with ideal clocks, 30 ps uncertainty and 5% derates. Cells are
-placed cells without taps and macros. Hold, overflow and DRC wait for the
-clock tree and routing.
+placed cells without taps and macros. From the first full pass on, slack is
+sign-off's, with propagated clocks and extracted parasitics, and hold is at
+FF.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +72,18 @@ clock tree and routing.
      - 47,223
      - 15,685 core
 
+   * - `First full pass`_
+     - lane_quad
+     - GDS, whole sign-off
+     - +40.1
+     - 0
+     - -0.81
+     - 0
+     - 0
+     - 47,313
+     - 15,685 core
+
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst
 .. _Partition clock tree and routing: partition_route.rst
+.. _First full pass: full_pass.rst

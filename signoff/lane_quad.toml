@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["xbar_inject_fill[4]", "xbar_inject_fill[9]", "xbar_inject_fill[14]", "xbar_inject_fill[19]"]
+reason = "the injection queue holds at most INJECT_DEPTH = 12 entries, so the top bit of each lane's 5-bit occupancy is always 0; the port keeps the elastic fill's width"
+
 # POWER
 [power]
 workload = "test=workload"

@@ -8,30 +8,36 @@ it again with the scrambler and running disparity in step. It is built in
 ASAP7 at 1.0 GHz as one partition, `lane_quad`, placed four times, and a top,
 `alavus_xbar`, with an AXI4-Lite register interface.
 
-![alavus_xbar after placement](doc/images/alavus_xbar_placed.png)
+![lane_quad after finishing](doc/images/lane_quad_final.png)
 
-The design is not signed off. Both levels are placed, and the partition has
-its clock tree and is routed with no violation; finishing, the top's clock
-tree and routing, and sign-off come next.
+The design is not signed off. The RTL is frozen at commit 1348e2a with both
+outlines. The partition is routed to GDS and has had a whole sign-off run,
+which leaves three items open: one hold miss of 0.81 ps, four unbuffered
+`scan_out` ports and the RTL comparison, which pairs too few registers by
+name. The top is built from the partition's final views; its routing and
+sign-off run follow.
 
 ## Targets
 
-Figures come from commit d78a608 (placement) and ec2b212 (partition routing)
-and the runs named in the run records.
+Partition figures come from commit cd9742a and its whole `signoff` run
+(run records, First full pass); the earlier ones from the runs named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | +77 ps (lane_quad), +143 ps (alavus_xbar), ideal clocks | First placement |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane_quad +40.1 ps setup at sign-off; top not yet signed off | First full pass |
+| Hold, FF | no violation | lane_quad -0.81 ps on one scan path | First full pass |
 | Stream throughput, every output | 1.0 dword per cycle | 1.0 at skew 0, 1 and 255 | bench `test=workload` |
 | Rx to Tx latency | at most 24 cycles | 22 (6 Gb/s, worst slot phase) | bench `test=latency` |
-| Partition utilization | 53% | 53.8% | First placement |
+| Partition utilization | 53% | 53.8% placed | First full pass |
 | Channels between partitions | at most 12 um | 10.15 um | First placement |
-| SLVT share | at most 25% | 0% | First placement |
-| Static IR drop | 1.5% per level | 0.48% (lane_quad), 0.45% (alavus_xbar), flow estimate | First placement |
-| Skew across the hierarchy | at most 100 ps | not measured, no clock tree yet | |
-| Setup and hold at SS and FF | no violation | not measured | |
-| Routing layers | M6 partition, M7 top | lane_quad routed on M1-M6 with 0 violations; top not routed | Partition clock tree and routing |
-| Cell count | about 116,000 | about 169,600 (4 x 38,481 + 15,708) | Trial synthesis |
+| SLVT share | at most 25% | 0.7% (lane_quad, final) | First full pass |
+| Static IR drop | 1.5% per level | 0.30% (lane_quad, sign-off) | First full pass |
+| Skew across the hierarchy | at most 100 ps | 58 ps inside lane_quad (sign-off); flat figure not yet run | First full pass |
+| Routing layers | M6 partition, M7 top | lane_quad on M2-M6, 0 violations | First full pass |
+| DRC, LVS | no class beyond a stock block's | lane_quad pass | First full pass |
+| Cell count | about 116,000 | about 169,600 synthesized (4 x 38,480 + 15,708) | Trial synthesis |
+| Mutants | 85% and 70% | lane_quad 29/30 and 20/20, top 30/30 and 20/20 | `signoff --only mutants` |
+| Coverage | 90% lines and branches | 100% and 99.5% (lane_quad) | `signoff --only coverage` |
 
 ## Layout
 
@@ -42,7 +48,7 @@ and the runs named in the run records.
 | `tb/`, `model/` | self-checking testbench and the reference model |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage |
-| `checks/` | floorplan and scan check |
+| `checks/` | floorplan and scan check, scan flush and reset simulations |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table and run records |
 
@@ -63,14 +69,30 @@ It takes the partition through global placement and its views, the top
 through synthesis, runs the floorplan and scan check, and runs `signoff` on
 the lock, the sources, the bench and the early checks of both levels.
 
-Each stage runs on its own:
+Each stage runs on its own, and `make signoff` builds both levels to GDS from
+a clean checkout and runs the whole sign-off on each:
 
-    make synth|floorplan|pdn|gpl|place DESIGN=lane_quad|alavus_xbar
+    make synth|floorplan|pdn|gpl|place|cts|route|final DESIGN=lane_quad|alavus_xbar
+    make views|handoff DESIGN=lane_quad|alavus_xbar
+    make signoff
 
-`build/` holds every output and can be a link to a scratch disk.
+`make handoff` collects a finished level's GDS, abstract, timing views,
+netlist, parasitics, constraints and pin order in `build/handoff/`. The
+project's own gate-level checks run from `checks/checks.mk`:
+
+    make -f checks/checks.mk check-scan-flush check-reset-sim DESIGN=lane_quad NETLIST_STAGE=final
+    make -f checks/checks.mk check-scan-flush-bad-input check-reset-sim-bad-input DESIGN=lane_quad
+
+`build/` holds every output and can be a link to a scratch disk. A detailed
+route of the partition peaks at 20 GB, so two routers do not run together on
+a 48 GB machine.
 
 ## Open
 
 Open items stand in `signoff/pending` with their reasons. The main ones are
-the clock tree, routing and every layout and timing check after placement, the
-cell count above the plan, and the mutants still to be caught.
+the partition's hold miss and `scan_out` buffers, for which the ECO stage on
+the routed database does not yet route clean, the RTL comparison, the top's
+routing and sign-off run, flat timing across the hierarchy, and the cell
+count above the plan. Sign-off is the installed `signoff` command; the
+project's own scripts cover only the scan flush, the reset simulation and the
+floorplan targets that it does not measure.
