@@ -1,0 +1,15 @@
+name,figure,value
+lane_quad,bench_rx_tx_latency_cycles,22
+lane_quad,bench_stream_dwords_per_cycle,1
+lane_quad,cell_area_um2,7600
+lane_quad,core_area_um2,15685.2
+lane_quad,die_area_um2,16264.9
+lane_quad,excepted_endpoints,0
+lane_quad,exceptions,2
+lane_quad,hold_slack_ns,-0.00081
+lane_quad,period_ns,1
+lane_quad,power_mw,37.0653
+lane_quad,setup_slack_ns,0.040078
+lane_quad,synth_cells,38480
+lane_quad,timed_endpoints,40016
+lane_quad,wire_length_um,253310
