@@ -2,7 +2,8 @@ First full pass
 ===============
 
 We took ``lane_quad`` from synthesis to GDS at eight threads and ran the whole
-sign-off on it, then built the top from the partition's final views. The
+sign-off on it, then built the top from the partition's final views and ran
+its whole sign-off too. The
 partition's figures come from the flow at commit cd9742a and from
 ``signoff run signoff/lane_quad.toml``.
 
@@ -77,8 +78,52 @@ buffers. Its global route had no overflow, with setup +8.1 ps and hold
 +4.9 ps. Its detailed route was stopped in the second pass to free memory for
 the partition.
 
+The top was then built again from the partition's final views and routed at
+eight threads (commit 362565f with the flow as committed, then
+``signoff run signoff/alavus_xbar.toml``).
+
+========================================  ====================================
+Figure                                    Value
+========================================  ====================================
+tree balance (slow view)                  partition latency 216.4 ps; top
+                                          registers 472.1 ps against the
+                                          partitions' 483.6 ps; clk_axi within
+                                          0.6 ps of clk_core
+setup / hold after CTS (flow estimate)    +36.6 ps / +5.0 ps
+setup / hold after global route           +8.1 ps / +4.8 ps, overflow 0
+detailed-route violations by pass         9,522, 2,228, 1,836, 85, 4, 4, 0
+setup / hold at sign-off, SS / FF         -1.2 ps on one scan_out budget /
+                                          -12.5 ps, 212 endpoints
+cells (no taps, fill, macros)             21,538, of which 516 clock buffers
+Vt mix                                    91.4% LVT, 8.1% RVT, 0.5% SLVT
+static drop (sign-off)                    1.64% VDD, 1.61% VSS
+run time                                  CTS 191 s, global route 300 s,
+                                          detailed route 1,888 s, finishing
+                                          337 s
+========================================  ====================================
+
+The top's hold misses sit on the ``clk_axi`` to ``clk_core`` paths into the
+register bus::
+
+    hold/func/FF: -0.012456 ns (at least 0), u_axi_slave/_669_/QN to
+    u_register_bus/_732_/D; 212 of 6920 endpoints miss
+
+The flow repaired hold with 5 ps of margin on estimated wires only, and no
+ECO ran on the extracted top. The other open items of the top's run stand in
+the pending list with their figures: two constant and four unread AXI bits
+without an ``[[allow]]`` entry, 96 crossings read from the constant top bits
+of ``xbar_inject_fill``, which the partition's view leaves without an arc,
+the two mirrored partitions streamed at the wrong origin (``lvs``
+``gds/cells``), 14 pins over the slew limit and a static drop of 1.64%
+against 1.5%.
+
+The project's own gate-level checks passed on the final netlists: the reset
+simulation of the top (16 control outputs in both ``clk_axi`` phases) and of
+the partition.
+
 Not run
 -------
 
-Flat timing with the final netlists of both levels and the top's own
-sign-off run are recorded in the run table once they have run.
+Flat timing of both final netlists with their parasitics had not finished
+when these figures were written. The ECO stage for the partition and the top
+does not exist yet.

@@ -82,6 +82,16 @@ FF.
      - 0
      - 47,313
      - 15,685 core
+   * - `First full pass`_
+     - alavus_xbar
+     - GDS, whole sign-off
+     - -1.2
+     - -1.2
+     - -12.5
+     - 0
+     - not finished
+     - 21,538
+     - 112,700 die
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst

@@ -10,31 +10,36 @@ ASAP7 at 1.0 GHz as one partition, `lane_quad`, placed four times, and a top,
 
 ![lane_quad after finishing](doc/images/lane_quad_final.png)
 
+![alavus_xbar after finishing](doc/images/alavus_xbar_final.png)
+
 The design is not signed off. The RTL is frozen at commit 1348e2a with both
-outlines. The partition is routed to GDS and has had a whole sign-off run,
-which leaves three items open: one hold miss of 0.81 ps, four unbuffered
-`scan_out` ports and the RTL comparison, which pairs too few registers by
-name. The top is built from the partition's final views; its routing and
-sign-off run follow.
+outlines. Both levels are routed to GDS, and each has had a whole sign-off
+run. The partition's run is OPEN on three listed items: one hold miss of
+0.81 ps, four unbuffered `scan_out` ports and the RTL comparison, which pairs
+too few registers by name. The top's run has more open items, listed in
+`signoff/pending`: hold misses of up to 12.5 ps from `clk_axi` into the
+register bus, a static drop of 1.64%, the mirrored partitions streamed at the
+wrong origin, slew, and entries still missing for constant and unread AXI
+bits.
 
 ## Targets
 
-Partition figures come from commit cd9742a and its whole `signoff` run
-(run records, First full pass); the earlier ones from the runs named.
+Figures of both levels come from commit 362565f and the whole `signoff` runs
+on it (run records, First full pass); the earlier ones from the runs named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane_quad +40.1 ps setup at sign-off; top not yet signed off | First full pass |
-| Hold, FF | no violation | lane_quad -0.81 ps on one scan path | First full pass |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane_quad +40.1 ps; alavus_xbar -1.2 ps on one `scan_out` budget | First full pass |
+| Hold, FF | no violation | lane_quad -0.81 ps on one scan path; alavus_xbar -12.5 ps, 212 endpoints | First full pass |
 | Stream throughput, every output | 1.0 dword per cycle | 1.0 at skew 0, 1 and 255 | bench `test=workload` |
 | Rx to Tx latency | at most 24 cycles | 22 (6 Gb/s, worst slot phase) | bench `test=latency` |
 | Partition utilization | 53% | 53.8% placed | First full pass |
 | Channels between partitions | at most 12 um | 10.15 um | First placement |
-| SLVT share | at most 25% | 0.7% (lane_quad, final) | First full pass |
-| Static IR drop | 1.5% per level | 0.30% (lane_quad, sign-off) | First full pass |
+| SLVT share | at most 25% | 0.7% (lane_quad), 0.5% (alavus_xbar), final | First full pass |
+| Static IR drop | 1.5% per level | 0.30% (lane_quad), 1.64% (alavus_xbar), sign-off | First full pass |
 | Skew across the hierarchy | at most 100 ps | 58 ps inside lane_quad (sign-off); flat figure not yet run | First full pass |
-| Routing layers | M6 partition, M7 top | lane_quad on M2-M6, 0 violations | First full pass |
-| DRC, LVS | no class beyond a stock block's | lane_quad pass | First full pass |
+| Routing layers | M6 partition, M7 top | 0 router violations at both levels | First full pass |
+| DRC, LVS | no class beyond a stock block's | lane_quad pass; alavus_xbar LVS open (mirrored partitions) | First full pass |
 | Cell count | about 116,000 | about 169,600 synthesized (4 x 38,480 + 15,708) | Trial synthesis |
 | Mutants | 85% and 70% | lane_quad 29/30 and 20/20, top 30/30 and 20/20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 100% and 99.5% (lane_quad) | `signoff --only coverage` |
@@ -90,9 +95,9 @@ a 48 GB machine.
 ## Open
 
 Open items stand in `signoff/pending` with their reasons. The main ones are
-the partition's hold miss and `scan_out` buffers, for which the ECO stage on
-the routed database does not yet route clean, the RTL comparison, the top's
-routing and sign-off run, flat timing across the hierarchy, and the cell
-count above the plan. Sign-off is the installed `signoff` command; the
+the hold misses at both levels and the partition's `scan_out` buffers, for
+which an ECO stage on the routed database does not yet route clean, the RTL
+comparison, the top's drop and mirrored stream, flat timing across the
+hierarchy, and the cell count above the plan. Sign-off is the installed `signoff` command; the
 project's own scripts cover only the scan flush, the reset simulation and the
 floorplan targets that it does not measure.
