@@ -462,7 +462,9 @@ The RTL is frozen at commit 1348e2a, and both outlines are fixed with it. The
 first full pass to GDS called for no RTL change. At freeze the placed
 partition holds 8,445 um2 of cells and SRAMs in its 15,685 um2 core, which is
 53.8%, and the four channels between partitions are 10.15 um wide (run
-records, First full pass). The outline stays as derived above.
+records, First full pass). The outline stays as derived above. With its
+tree, repair buffers and decaps the finished partition stands at 54.1% of
+the core less its SRAMs, which is 1.1 points over 53%, and this is open.
 
 Constraints and budgets
 -----------------------

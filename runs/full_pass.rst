@@ -121,9 +121,19 @@ The project's own gate-level checks passed on the final netlists: the reset
 simulation of the top (16 control outputs in both ``clk_axi`` phases) and of
 the partition.
 
+Flat timing (``check-flat-timing`` and ``check-skew``, both final netlists
+with their extracted parasitics, one corner a session) gave setup +34.3 ps
+in ``func`` at SS and hold -12.5 ps on 12 endpoints at FF, the worst across a
+partition boundary -2.9 ps (``scan_in[8]`` into ``u_quad_a_target``). The
+clock skew across the hierarchy is 150.1 ps at SS and 105.4 ps at FF, from
+the sequencer SRAMs' clock pins (445.7 ps) to the latest partition flops
+(595.8 ps); the registers alone spread over 103.4 ps. Both are over the
+100 ps limit and open. ``check-utilization`` reads the finished partition at
+54.1% against 53%. The SLVT share is 0.7% of the whole chip. The reports are
+in ``runs/reports/physical_*.txt``.
+
 Not run
 -------
 
-Flat timing of both final netlists with their parasitics had not finished
-when these figures were written. The ECO stage for the partition and the top
-does not exist yet.
+An ECO stage for the hold misses and the partition's port buffers does not
+exist yet.

@@ -29,15 +29,15 @@ on it (run records, First full pass); the earlier ones from the runs named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane_quad +40.1 ps; alavus_xbar -1.2 ps on one `scan_out` budget | First full pass |
-| Hold, FF | no violation | lane_quad -0.81 ps on one scan path; alavus_xbar -12.5 ps, 212 endpoints | First full pass |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane_quad +40.1 ps; alavus_xbar -1.2 ps on one `scan_out` budget; flat +34.3 ps | First full pass, `check-flat-timing` |
+| Hold, FF | no violation | lane_quad -0.81 ps on one scan path; alavus_xbar -12.5 ps, 212 endpoints; flat -12.5 ps, 12 endpoints | First full pass, `check-flat-timing` |
 | Stream throughput, every output | 1.0 dword per cycle | 1.0 at skew 0, 1 and 255 | bench `test=workload` |
 | Rx to Tx latency | at most 24 cycles | 22 (6 Gb/s, worst slot phase) | bench `test=latency` |
-| Partition utilization | 53% | 53.8% placed | First full pass |
+| Partition utilization | 53% | 53.8% placed, 54.1% finished (open) | First full pass, `check-utilization` |
 | Channels between partitions | at most 12 um | 10.15 um | First placement |
 | SLVT share | at most 25% | 0.7% (lane_quad), 0.5% (alavus_xbar), final | First full pass |
 | Static IR drop | 1.5% per level | 0.30% (lane_quad), 1.64% (alavus_xbar), sign-off | First full pass |
-| Skew across the hierarchy | at most 100 ps | 58 ps inside lane_quad (sign-off); flat figure not yet run | First full pass |
+| Skew across the hierarchy | at most 100 ps | 150 ps flat at SS, 105 ps at FF, SRAM clock pins included; registers alone 103 and 81 ps (open) | `check-skew` on the final netlists |
 | Routing layers | M6 partition, M7 top | 0 router violations at both levels | First full pass |
 | DRC, LVS | no class beyond a stock block's | lane_quad pass; alavus_xbar LVS open (mirrored partitions) | First full pass |
 | Cell count | about 116,000 | about 169,600 synthesized (4 x 38,480 + 15,708) | Trial synthesis |
@@ -53,7 +53,7 @@ on it (run records, First full pass); the earlier ones from the runs named.
 | `tb/`, `model/` | self-checking testbench and the reference model |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage |
-| `checks/` | floorplan and scan check, scan flush and reset simulations |
+| `checks/` | floorplan and scan check, scan flush and reset simulations, flat timing, skew, Vt mix and utilization |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table and run records |
 
@@ -88,6 +88,14 @@ project's own gate-level checks run from `checks/checks.mk`:
     make -f checks/checks.mk check-scan-flush check-reset-sim DESIGN=lane_quad NETLIST_STAGE=final
     make -f checks/checks.mk check-scan-flush-bad-input check-reset-sim-bad-input DESIGN=lane_quad
 
+The project's own physical checks (flat timing and skew across the
+hierarchy, Vt mix, utilization and channels) run from
+`checks/physical/physical.mk` on the final databases, and
+`check-physical-bad-input` feeds each a broken input that must fail:
+
+    make -f checks/physical/physical.mk check-physical
+    make -f checks/physical/physical.mk check-physical-bad-input
+
 `build/` holds every output and can be a link to a scratch disk. A detailed
 route of the partition peaks at 20 GB, so two routers do not run together on
 a 48 GB machine.
@@ -97,7 +105,7 @@ a 48 GB machine.
 Open items stand in `signoff/pending` with their reasons. The main ones are
 the hold misses at both levels and the partition's `scan_out` buffers, for
 which an ECO stage on the routed database does not yet route clean, the RTL
-comparison, the top's drop and mirrored stream, flat timing across the
-hierarchy, and the cell count above the plan. Sign-off is the installed `signoff` command; the
+comparison, the top's drop and mirrored stream, the flat skew of 150 ps,
+the finished partition's 54.1% utilization, and the cell count above the plan. Sign-off is the installed `signoff` command; the
 project's own scripts cover only the scan flush, the reset simulation and the
 floorplan targets that it does not measure.
