@@ -117,9 +117,14 @@ the two mirrored partitions streamed at the wrong origin (``lvs``
 ``gds/cells``), 14 pins over the slew limit and a static drop of 1.64%
 against 1.5%.
 
+The deck found 49 rules broken in the top's GDS (14,153 ``ACTIVE.S.2A``
+markers near x = 170 um), where the mirrored partitions overlap the top's
+cells. The verdict lines are in ``runs/reports/alavus_xbar_signoff.txt``.
+
 The project's own gate-level checks passed on the final netlists: the reset
 simulation of the top (16 control outputs in both ``clk_axi`` phases) and of
-the partition.
+the partition, and the scan flush of the top with the partition's netlist in
+its four instances (20 of 20 chains, 41,080 flops).
 
 Flat timing (``check-flat-timing`` and ``check-skew``, both final netlists
 with their extracted parasitics, one corner a session) gave setup +34.3 ps

@@ -89,7 +89,7 @@ FF.
      - -1.2
      - -12.5
      - 0
-     - not finished
+     - 49 rules
      - 21,538
      - 112,700 die
 
