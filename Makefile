@@ -32,7 +32,7 @@ define openroad
 	echo "$(1) $$(($$(date +%s) - start)) s at $(THREADS) threads" > $(BUILD)/logs/$(1).runtime
 endef
 
-.PHONY: synth floorplan pdn gpl place cts route final views handoff check check-bad-input image ci signoff FORCE
+.PHONY: synth floorplan pdn gpl place cts route eco final views handoff check check-bad-input image ci signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -44,6 +44,7 @@ place: $(BUILD)/5_place.odb
 	$(MAKE) image IMAGE_STAGE=5_place
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb
 	$(MAKE) image IMAGE_STAGE=8_final
 
@@ -99,7 +100,11 @@ $(BUILD)/stamps/route: $(BUILD)/7_global_route.odb FORCE
 	@$(STAMP) $@ "TIMING,CLOCK TREE,DETAILED ROUTE" $(SETTINGS) $< $(SDC_FILES) $(LOAD) \
 	  flow/scripts/detail_route.tcl flow/scripts/stage_report.tcl flow/scripts/supply_check.tcl
 
-$(BUILD)/stamps/final: $(BUILD)/7_route.odb $(PARTITION_LAYOUT) FORCE
+$(BUILD)/stamps/eco: $(BUILD)/7_route.odb FORCE
+	@$(STAMP) $@ "TIMING,CLOCK TREE,DETAILED ROUTE,ECO" $(SETTINGS) $< $(SDC_FILES) $(LOAD) \
+	  flow/scripts/eco.tcl flow/scripts/stage_report.tcl flow/scripts/supply_check.tcl
+
+$(BUILD)/stamps/final: $(BUILD)/7_eco.odb $(PARTITION_LAYOUT) FORCE
 	@$(STAMP) $@ "TIMING,CLOCK TREE,FINISHING" $(SETTINGS) $< $(PARTITION_LAYOUT) $(SDC_FILES) $(LOAD) \
 	  flow/scripts/final.tcl flow/scripts/stream.py flow/scripts/stage_report.tcl flow/scripts/supply_check.tcl
 
@@ -138,6 +143,11 @@ $(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route
 
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route
 	$(call openroad,7_route,flow/scripts/detail_route.tcl)
+
+# The ECO stage repairs the hold misses that the extracted wires show, on the
+# routed database, and routes its buffers. With none, it passes the database on.
+$(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
+	$(call openroad,7_eco,flow/scripts/eco.tcl)
 
 # The final stage fills the rows, writes the netlist, the GDS and the
 # parasitics.
@@ -195,14 +205,25 @@ check-bad-input:
 
 # SIGN-OFF
 # Both levels are built to their GDS, the partition first, since the top is
-# built with its final views and layout, and each level gets a whole run.
+# built with its final views and layout. Each level then gets a whole run, and
+# the project's own checks run on the final netlists. Every step runs even if
+# an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) final DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 	$(MAKE) views DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 	$(MAKE) final DESIGN=alavus_xbar SDC=constraints/alavus_xbar/func.sdc
 	$(MAKE) handoff DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 	$(MAKE) handoff DESIGN=alavus_xbar SDC=constraints/alavus_xbar/func.sdc
-	$(MAKE) -f flow/signoff.mk signoff-whole
+	@failed=0; \
+	for step in "-f flow/signoff.mk signoff-whole" \
+	  "-f checks/checks.mk check-scan-flush check-reset-sim DESIGN=$(PARTITION) NETLIST_STAGE=final" \
+	  "-f checks/checks.mk check-scan-flush check-reset-sim DESIGN=alavus_xbar NETLIST_STAGE=final" \
+	  "-f checks/physical/physical.mk check-physical"; do \
+	  echo "=== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== failed: make $$step"; }; \
+	done; \
+	echo "sign-off steps failed: $$failed"; \
+	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
 # The partition goes through global placement and the top through synthesis,

@@ -44,6 +44,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+# TIED PARTITION OUTPUTS
+[[crossing]]
+scheme = "static"
+from = ["u_quad_a_host.xbar_inject_fill", "u_quad_a_target.xbar_inject_fill", "u_quad_b_host.xbar_inject_fill", "u_quad_b_target.xbar_inject_fill"]
+reason = "the top bit of each lane's 5-bit injection fill is tied to 0 in the partition, since the queue holds at most 12 entries, so its timing view has no arc for it; the other bits are clocked by clk_core and do not cross"
+
 # POWER
 [power]
 workload = "test=workload"

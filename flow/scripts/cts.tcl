@@ -107,7 +107,9 @@ estimate_parasitics -placement
 # their buffers too.
 repair_timing -setup -repair_tns $repair_tns_percent -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

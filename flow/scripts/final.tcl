@@ -1,4 +1,4 @@
-set stage_input $::env(BUILD)/7_route.odb
+set stage_input $::env(BUILD)/7_eco.odb
 set closing 1
 set clock_tree_built 1
 source flow/scripts/load.tcl
@@ -34,8 +34,8 @@ foreach obstruction [$block getObstructions] {
 }
 write_def $build_dir/final.def
 set stream_lefs [concat $tech_lef $cell_lefs [lmap master $memory_masters {string cat $lef_dir/$master.lef}] \
-  [lmap hardened $hardened_blocks {string cat $::env(PARTITION_VIEW_DIR)/$hardened.lef}]]
-set stream_layouts [concat $cell_layouts [lmap hardened $hardened_blocks {string cat build/$hardened/final.gds}]]
+  [lmap hardened $hardened_blocks {file normalize $::env(PARTITION_VIEW_DIR)/$hardened.lef}]]
+set stream_layouts [concat $cell_layouts [lmap hardened $hardened_blocks {file normalize build/$hardened/final.gds}]]
 exec klayout -zz -r flow/scripts/stream.py -rd design=$design -rd def_file=$build_dir/final.def \
   -rd tech_file=$layer_map_tech -rd lef_files=[join $stream_lefs] -rd layout_files=[join $stream_layouts] \
   -rd empty_cells=[join $memory_masters] -rd gds_file=$build_dir/final.gds > $build_dir/logs/8_stream.log 2>@1

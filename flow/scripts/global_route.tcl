@@ -31,7 +31,13 @@ set first_overflow [route_overflow $route_log]
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+if {[info exists repair_buffer_limit]} {
+  set_dont_use $repair_buffer_limit
+}
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+if {[info exists repair_buffer_limit]} {
+  unset_dont_use $repair_buffer_limit
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 tee -variable route_log {global_route -end_incremental -congestion_report_file $reports/7_global_route_congestion.rpt -verbose}
@@ -40,7 +46,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns $repair_tns_percent -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 tee -variable route_log {global_route -end_incremental -congestion_report_file $reports/7_global_route_congestion.rpt -verbose}

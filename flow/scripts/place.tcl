@@ -10,9 +10,18 @@ if {$port_buffers} {
 # The function constraints hold scan_en at 0, which hides its fanout from
 # repair. The case is lifted while repair buffers the net for shift, and set
 # again after.
+# Where repair_buffer_limit is set, the strong buffers are barred while the
+# repair runs. The resizer otherwise builds the scan enable's tree of BUFx16f,
+# which took 2.6% of the partition's area for a net that shifts at 100 MHz.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+if {[info exists repair_buffer_limit]} {
+  set_dont_use $repair_buffer_limit
+}
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+if {[info exists repair_buffer_limit]} {
+  unset_dont_use $repair_buffer_limit
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT

@@ -108,6 +108,19 @@ dict for {clock chain_ports} $scan_chains {
       set previous [chain_net [$inst findITerm QN]]
     }
 
+    # PORT BUFFER
+    # The last flop also drives logic. Where the flow adds no port buffers, the
+    # chain reaches its port through a buffer of its own beside that flop.
+    if {[info exists scan_out_buffer]} {
+      set last [lindex $ordered end 0]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$index"]
+      $buffer setLocation {*}[$last getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_out_$index"]
+      [$buffer findITerm Y] connect $previous
+    }
+
     # The port was tied low in the netlist. Its tie is removed once it drives nothing.
     set tied [$scan_out getNet]
     $scan_out disconnect

@@ -1,6 +1,17 @@
+import os
 import sys
 
 import pya
+
+# LEF PATHS
+# KLayout takes a relative LEF path from the DEF's folder and skips a file that
+# it can't find. A block without its LEF then has no size, and a flipped one
+# lands a block's height below its place, so every path must be absolute and
+# present.
+for path in lef_files.split():
+    if not os.path.isabs(path) or not os.path.isfile(path):
+        print(f"{path}: not an absolute path to a file")
+        sys.exit(1)
 
 # READ THE DEF
 # The layer map comes from the kit's technology file, the LEF files from the

@@ -41,6 +41,11 @@ synth -top $design -noabc
 opt -purge
 
 # FLOPS
+# Each flop is named after the register bit that it holds, so that sign-off
+# pairs it with the RTL by name.
+splitnets
+yosys rename -wire t:*DFF*
+
 set dont_use_args {}
 foreach cell $dont_use_cells {
   lappend dont_use_args -dont_use $cell

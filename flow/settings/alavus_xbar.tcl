@@ -33,7 +33,7 @@ set rail_pitch 0.54
 set m5_strap_pitch 2.7
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.2           ;# a VDD and VSS pair in the south gap's rows
-set top_strap_pitch 10.752        ;# 168 M7 tracks: M7 wires must stay on their grid
+set top_strap_pitch 5.376         ;# 84 M7 tracks: M7 wires must stay on their grid
 set top_strap_offset 2.056
 set via6_cut_pitch {0.078 0.078}
 
@@ -44,7 +44,7 @@ set scan_slice_axis y
 set scan_strip_height 6.0
 
 # PLACEMENT
-set repair_margin 10              ;# percent of slew and capacitance kept against detailed placement
+set repair_margin 20              ;# percent of slew and capacitance kept against routed wires
 set port_buffers 1                ;# in the port rows of the north gap and in the south gap
 set repair_tns_percent 100
 
@@ -60,8 +60,8 @@ set balance_tolerance 12.0        ;# ps, over half a trunk buffer's delay
 set balance_steps 16
 set memory_clock_pin clk
 set memory_clock_lead 2           ;# levels of the register tree above the nearest leaf
-set setup_margin 0
-set hold_margin 5                 ;# ps at FF, for flat timing, which reads 4 to 6 ps worse
+set setup_margin 10               ;# ps at SS: the routed scan_out ports read up to 1.2 ps short
+set hold_margin 20                ;# ps at FF: clk_axi to clk_core paths read 17 ps worse routed
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
@@ -71,6 +71,9 @@ set route_slack_limit -20         ;# ps of setup at SS that detailed routing may
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 set decap_share 0.05              ;# of the free core area
 set route_iterations 64
+
+# ECO
+set eco_hold_margin 3             ;# ps at FF on extracted wires, which read within 1 ps of sign-off
 
 # FINISHING
 # The filler of a gap must match the implant of the cells beside it, so every

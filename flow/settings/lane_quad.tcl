@@ -30,10 +30,12 @@ set placement_density 0.62
 set scan_chains {clk_core {0 1 2 3}}
 set scan_slice_axis x
 set scan_strip_height 6.0
+set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # PLACEMENT
 set repair_margin 10              ;# percent of slew and capacitance kept against detailed placement
 set port_buffers 0                ;# ports go straight to registers
+set repair_buffer_limit {BUFx8_* BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*}
 set repair_tns_percent 100
 
 # CLOCK TREE
@@ -44,7 +46,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set memory_clock_pin clk
 set memory_clock_lead 2             ;# levels of the register tree above the nearest leaf
 set setup_margin 0
-set hold_margin 5                 ;# ps at FF, for flat timing, which reads 4 to 6 ps worse
+set hold_margin 8                 ;# ps at FF: extracted wires read up to 6 ps worse than global route
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2}
@@ -54,6 +56,9 @@ set route_slack_limit -20         ;# ps of setup at SS that detailed routing may
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 set decap_share 0.05              ;# of the free core area
 set route_iterations 64
+
+# ECO
+set eco_hold_margin 3             ;# ps at FF on extracted wires, which read within 1 ps of sign-off
 
 # FINISHING
 # The filler of a gap must match the implant of the cells beside it, so every

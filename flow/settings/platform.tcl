@@ -44,6 +44,11 @@ set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
 set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set feedthrough_buffer {BUFx2_ASAP7_75t_L A Y}
 
+# Hold repair alone may use the smallest delay cell, which gives 90% of a
+# BUFx2's delay in 80% of its area. The larger ones overshoot the few ps that
+# most scan paths lack, and took more area in all.
+set hold_cells {HB1xp67_ASAP7_75t_*}
+
 # Flops without a scan twin are barred, so that every flop can become an SDFH.
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
