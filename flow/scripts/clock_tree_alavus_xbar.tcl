@@ -149,6 +149,9 @@ foreach iterm $register_roots {
 # ahead of whichever side is early, one at a time, until the gap is under half
 # a buffer. clk_axi is then balanced to the mean core arrival at the top's
 # registers.
+#
+# Routed, the partitions' registers come later against the top's than this
+# estimate gives, so the gap is taken with balance_offset added.
 proc view_latency {path} {
   set file [open $path]
   set text [read $file]
@@ -224,8 +227,8 @@ for {set step 0} {$step < $balance_steps} {incr step} {
   }
   set partitions [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
   set registers [expr {[mean_clock_arrival clk_core $balance_corner] * 1e-12}]
-  set gap [expr {($partitions - $registers) * 1e12}]
-  puts $report [format "step %2d  partition registers %6.1f ps  top registers %6.1f ps  gap %6.1f ps" \
+  set gap [expr {($partitions - $registers) * 1e12 + $balance_offset}]
+  puts $report [format "step %2d  partition registers %6.1f ps  top registers %6.1f ps  gap with offset %6.1f ps" \
     $step [expr {$partitions * 1e12}] [expr {$registers * 1e12}] $gap]
   if {abs($gap) < $balance_tolerance} {
     break

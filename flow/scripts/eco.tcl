@@ -27,16 +27,16 @@ set report [open $reports/7_eco.rpt w]
 puts $report [format "before  setup %8.2f ps  hold %8.2f ps" $setup_before $hold_before]
 
 if {$hold_before >= $eco_hold_margin} {
-  puts $report "no hold repair: the worst hold slack is within the ECO margin of $eco_hold_margin ps"
+  puts $report "no hold repair: the worst hold slack is at or above the ECO margin of $eco_hold_margin ps"
   close $report
   set_case_analysis 0 [get_ports scan_en]
   write_db $build_dir/7_eco.odb
-  return
+  exit
 }
 
 # HOLD REPAIR
 # Routed cells are locked while the new buffers are legalized, so that only
-# those move. A net whose pins change loses its wires and is routed again.
+# those move. Global route keeps the guides of every net whose pins stay.
 global_route -start_incremental
 set routed_cells {}
 foreach inst [$block getInsts] {
@@ -50,31 +50,63 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
-set_dont_use $hold_cells
+# repair_timing estimates the wires again as it works, so on the extracted
+# top it ended at +3.0 ps where the routed result read -12.6 ps. Each endpoint
+# below the margin therefore gets one delay cell ahead of its pin a pass,
+# while its setup slack at SS covers the cell, until none is left. The new
+# nets have no parasitics until the wires are extracted again.
+set hold_master [lindex [get_lib_cells */$eco_hold_cell] 0]
+set inserted 0
+set skipped {}
+for {set pass 0} {$pass < $eco_hold_passes} {incr pass} {
+  # Paths go stale once a cell is inserted, so the endpoints are taken first.
+  set pins [lmap end [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100000 \
+    -endpoint_path_count 1] {get_property $end endpoint}]
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_margin + $eco_cell_delay} {
+      dict set skipped $name 1
+      continue
+    }
+    insert_buffer -buffer_cell $hold_master -load_pins $pin -buffer_name eco_hold_$inserted \
+      -net_name eco_hold_net_$inserted
+    incr inserted
+  }
+}
+puts $report "delay cells inserted  $inserted in $pass passes"
+puts $report "endpoints left for want of setup slack  [dict size $skipped]"
 detailed_placement
 foreach inst $routed_cells {
   $inst setPlacementStatus PLACED
 }
 
-set rerouted 0
+set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-    continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    incr changed
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
 }
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
+# With the wires of unchanged nets kept, the detailed router counted 680,000
+# violations halfway through its first pass on the top. Every signal wire is
+# therefore removed, and the router follows the guides, which differ only on
+# the changed nets.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 set violations 0
@@ -83,7 +115,8 @@ if {[file exists $reports/7_eco_drc.rpt]} {
   set violations [regexp -all {violation type:} [read $drc]]
   close $drc
 }
-puts $report "nets rerouted  $rerouted"
+puts $report "nets with changed pins  $changed"
+puts $report "nets routed again  $rerouted"
 puts $report "detailed route violations  $violations"
 if {$violations > 0} {
   close $report

@@ -57,6 +57,7 @@ set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_spacing 100.0           ;# um between trunk buffers
 set trunk_leaf_gap 2.0            ;# um from the band's edge to a partition's leaf buffer
 set balance_tolerance 12.0        ;# ps, over half a trunk buffer's delay
+set balance_offset 24.0           ;# ps: flat timing read the partitions 36 ps after the top's registers, the tree 12
 set balance_steps 16
 set memory_clock_pin clk
 set memory_clock_lead 2           ;# levels of the register tree above the nearest leaf
@@ -73,7 +74,10 @@ set decap_share 0.05              ;# of the free core area
 set route_iterations 64
 
 # ECO
-set eco_hold_margin 3             ;# ps at FF on extracted wires, which read within 1 ps of sign-off
+set eco_hold_margin 3             ;# ps at FF on extracted wires
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+set eco_cell_delay 45               ;# ps of one HB1xp67 at SS with a light load
+set eco_hold_passes 6
 
 # FINISHING
 # The filler of a gap must match the implant of the cells beside it, so every
