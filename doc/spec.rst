@@ -551,7 +551,7 @@ Clock tree, scan and clock gating
 - ``clk_core`` enters at the middle of the west edge. The top's tree runs a
   trunk east along the band and branches to the four partition clock pins and
   to its own registers. The top balances to the partition's internal latency
-  as its timing view gives it. Skew across the hierarchy must stay within
+  as its timing view gives it, plus the offset under Implementation margins. Skew across the hierarchy must stay within
   100 ps, measured flat. ``clk_axi`` is balanced to the mean core arrival at
   the top's registers. SRAM clock pins hang on the register tree.
 - Flops and clock buffers are LVT. SLVT is kept to at most 25% of the cells.
@@ -563,6 +563,32 @@ Clock tree, scan and clock gating
   chains, one per lane column. The top has three ``clk_core`` chains and one
   ``clk_axi`` chain, and no chain mixes the two clocks. Every chain is flushed
   in simulation at 10 ns.
+
+Implementation margins
+----------------------
+
+The flow repairs timing on estimated wires, and sign-off reads extracted ones,
+so each level keeps a margin that the first full pass measured. The ECO stage
+then repairs what is left on the routed database with extracted wires.
+
+=======================  ===========  ===========  ===================================================
+Margin                   lane_quad    alavus_xbar  Derivation
+=======================  ===========  ===========  ===================================================
+hold at FF (flow)        8 ps         20 ps        extracted hold read 6 ps worse than global route in
+                                                   the partition (-0.81 ps with 5 ps kept) and 17 ps
+                                                   worse on the top's ``clk_axi`` to ``clk_core``
+                                                   paths (+4.8 ps to -12.5 ps)
+setup at SS (flow)       0            10 ps        one top ``scan_out`` budget read 1.2 ps short routed
+slew and capacitance     10%          20%          14 top pins went over 320 ps at 10%
+tree balance offset      none         24 ps        flat timing read the partitions' registers 36 ps
+                                                   after the top's, where the tree's estimate gave 12
+hold at FF (ECO stage)   1 ps         3 ps         an ECO routes the whole level again, which takes
+                                                   73 min in the partition
+=======================  ===========  ===========  ===================================================
+
+Hold repair uses HB1xp67 only. Its delay at FF is 90% of a BUFx2's in 80% of
+the area, and most scan paths lack only a few ps, so the larger delay cells
+overshoot.
 
 ECO revision
 ------------

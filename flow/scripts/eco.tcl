@@ -26,11 +26,14 @@ set setup_before [worst_slack -max]
 set report [open $reports/7_eco.rpt w]
 puts $report [format "before  setup %8.2f ps  hold %8.2f ps" $setup_before $hold_before]
 
+# Extraction rewrites the routed wires, and a database written after it
+# streamed with 15 M2 shapes missing from the partition's GDS. So the routed
+# database itself is passed on, and a repaired one is written before the
+# extraction that reports it.
 if {$hold_before >= $eco_hold_margin} {
   puts $report "no hold repair: the worst hold slack is at or above the ECO margin of $eco_hold_margin ps"
   close $report
-  set_case_analysis 0 [get_ports scan_en]
-  write_db $build_dir/7_eco.odb
+  file copy -force $stage_input $build_dir/7_eco.odb
   exit
 }
 
@@ -129,6 +132,8 @@ if {![design_is_routed]} {
 set cells_on_rows 1
 source flow/scripts/supply_check.tcl
 
+write_db $build_dir/7_eco.odb
+
 # REPORTS
 read_extracted $build_dir/7_eco.spef
 puts $report [format "after   setup %8.2f ps  hold %8.2f ps" [worst_slack -max] [worst_slack -min]]
@@ -136,5 +141,3 @@ close $report
 set_case_analysis 0 [get_ports scan_en]
 set report_stage 7_eco
 source flow/scripts/stage_report.tcl
-
-write_db $build_dir/7_eco.odb
