@@ -463,8 +463,9 @@ first full pass to GDS called for no RTL change. At freeze the placed
 partition holds 8,445 um2 of cells and SRAMs in its 15,685 um2 core, which is
 53.8%, and the four channels between partitions are 10.15 um wide (run
 records, First full pass). The outline stays as derived above. With its
-tree, repair buffers and decaps the finished partition stands at 54.1% of
-the core less its SRAMs, which is 1.1 points over 53%, and this is open.
+tree, hold cells and repair buffers, and without fill and decaps, the
+finished partition stands at 53.6% of the core less its SRAMs (run records,
+Second full pass), 0.6 points over 53%, and this is open.
 
 Constraints and budgets
 -----------------------

@@ -93,7 +93,29 @@ FF.
      - 21,538
      - 112,700 die
 
+   * - `Second full pass`_
+     - lane_quad
+     - GDS, whole sign-off
+     - +28.3
+     - 0
+     - +1.27
+     - 0
+     - 0
+     - 49,170
+     - 15,685 core
+   * - `Second full pass`_
+     - alavus_xbar
+     - GDS, ECO, whole sign-off
+     - +28.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 23,138
+     - 112,700 die
+
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst
 .. _Partition clock tree and routing: partition_route.rst
 .. _First full pass: full_pass.rst
+.. _Second full pass: second_pass.rst

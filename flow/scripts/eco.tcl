@@ -33,7 +33,10 @@ puts $report [format "before  setup %8.2f ps  hold %8.2f ps" $setup_before $hold
 if {$hold_before >= $eco_hold_margin} {
   puts $report "no hold repair: the worst hold slack is at or above the ECO margin of $eco_hold_margin ps"
   close $report
+  # The copy keeps the routed database's date, so make would run the stage
+  # again each time; it gets the present one.
   file copy -force $stage_input $build_dir/7_eco.odb
+  file mtime $build_dir/7_eco.odb [clock seconds]
   exit
 }
 

@@ -12,37 +12,38 @@ ASAP7 at 1.0 GHz as one partition, `lane_quad`, placed four times, and a top,
 
 ![alavus_xbar after finishing](doc/images/alavus_xbar_final.png)
 
-The design is not signed off. The RTL is frozen at commit 1348e2a with both
-outlines. Both levels are routed to GDS, and each has had a whole sign-off
-run. The partition's run is OPEN on three listed items: one hold miss of
-0.81 ps, four unbuffered `scan_out` ports and the RTL comparison, which pairs
-too few registers by name. The top's run has more open items, listed in
-`signoff/pending`: hold misses of up to 12.5 ps from `clk_axi` into the
-register bus, a static drop of 1.64%, the mirrored partitions streamed at the
-wrong origin, slew, and entries still missing for constant and unread AXI
-bits.
+The design is not signed off yet. The RTL is frozen at commit 1348e2a with
+both outlines. Both levels are routed to GDS. The partition's whole sign-off
+run ends in SIGNOFF PASS. The top's run is OPEN on one listed item, three
+pins of the crossbar's arbiters at up to 327 ps against the slew limit of
+320 ps. The project's own checks leave two targets open: the finished
+partition fills 53.6% of its core against 53%, and the skew across the
+hierarchy is 120.5 ps at SS once the SRAM clock pins, which run two tree
+levels early by design, are counted (the registers alone spread over
+69.9 ps).
 
 ## Targets
 
-Figures of both levels come from commit 362565f and the whole `signoff` runs
-on it (run records, First full pass); the earlier ones from the runs named.
+Figures come from the flow at commit 2747492 and the whole `signoff` runs on
+its build (run records, Second full pass), unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane_quad +40.1 ps; alavus_xbar -1.2 ps on one `scan_out` budget; flat +34.3 ps | First full pass, `check-flat-timing` |
-| Hold, FF | no violation | lane_quad -0.81 ps on one scan path; alavus_xbar -12.5 ps, 212 endpoints; flat -12.5 ps, 12 endpoints | First full pass, `check-flat-timing` |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane_quad +28.3 ps; alavus_xbar +28.1 ps; flat +17.7 ps | Second full pass, `check-flat-timing` |
+| Hold, FF | no violation | lane_quad +1.27 ps; alavus_xbar +8.9 ps; flat +1.3 ps | Second full pass, `check-flat-timing` |
 | Stream throughput, every output | 1.0 dword per cycle | 1.0 at skew 0, 1 and 255 | bench `test=workload` |
 | Rx to Tx latency | at most 24 cycles | 22 (6 Gb/s, worst slot phase) | bench `test=latency` |
-| Partition utilization | 53% | 53.8% placed, 54.1% finished (open) | First full pass, `check-utilization` |
-| Channels between partitions | at most 12 um | 10.15 um | First placement |
-| SLVT share | at most 25% | 0.7% (lane_quad), 0.5% (alavus_xbar), final | First full pass |
-| Static IR drop | 1.5% per level | 0.30% (lane_quad), 1.64% (alavus_xbar), sign-off | First full pass |
-| Skew across the hierarchy | at most 100 ps | 150 ps flat at SS, 105 ps at FF, SRAM clock pins included; registers alone 103 and 81 ps (open) | `check-skew` on the final netlists |
-| Routing layers | M6 partition, M7 top | 0 router violations at both levels | First full pass |
-| DRC, LVS | no class beyond a stock block's | lane_quad pass; alavus_xbar LVS open (mirrored partitions) | First full pass |
-| Cell count | about 116,000 | about 169,600 synthesized (4 x 38,480 + 15,708) | Trial synthesis |
-| Mutants | 85% and 70% | lane_quad 29/30 and 20/20, top 30/30 and 20/20 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 100% and 99.5% (lane_quad) | `signoff --only coverage` |
+| Partition utilization | 53% | 53.6% finished, of the core less its SRAMs (open) | Second full pass, `check-utilization` |
+| Channels between partitions | at most 12 um | 10.15 um | Second full pass, `check-utilization` |
+| SLVT share | at most 25% | 0.7% (lane_quad), 0.4% (alavus_xbar), 0.7% of the chip | Second full pass, `check-vt-mix` |
+| Static IR drop | 1.5% per level | 0.28% (lane_quad), 0.85% (alavus_xbar) | Second full pass |
+| Skew across the hierarchy | at most 100 ps | 120.5 ps at SS and 91.3 ps at FF with the SRAM clock pins (open); registers alone 69.9 and 63.9 ps | Second full pass, `check-skew` |
+| Slew | 320 ps | lane_quad met; alavus_xbar 327.3 ps on 3 pins (open) | Second full pass |
+| Routing layers | M6 partition, M7 top | 0 router violations at both levels | Second full pass |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; the deck ran on the windows that sign-off drew (38 of 190 in lane_quad, 236 of 1,176 in alavus_xbar) | Second full pass |
+| Cell count | about 116,000 | about 169,700 synthesized (4 x 38,484 + 15,747) | Second full pass |
+| Mutants | 85% and 70% | lane_quad 29/30 and 20/20, top 30/30 and 20/20 | Second full pass |
+| Coverage | 90% lines and branches | lane_quad 100% and 99.5%, top 100% and 99.4% | Second full pass |
 
 ## Layout
 
@@ -74,10 +75,13 @@ It takes the partition through global placement and its views, the top
 through synthesis, runs the floorplan and scan check, and runs `signoff` on
 the lock, the sources, the bench and the early checks of both levels.
 
-Each stage runs on its own, and `make signoff` builds both levels to GDS from
-a clean checkout and runs the whole sign-off on each:
+Each stage runs on its own. The `eco` stage repairs hold on the routed
+database with extracted wires, or passes it on when hold is within its
+margin. `make signoff` builds both levels to GDS from a clean checkout, runs
+the whole sign-off on each, and then runs the project's own scan, reset and
+physical checks on the final netlists:
 
-    make synth|floorplan|pdn|gpl|place|cts|route|final DESIGN=lane_quad|alavus_xbar
+    make synth|floorplan|pdn|gpl|place|cts|route|eco|final DESIGN=lane_quad|alavus_xbar
     make views|handoff DESIGN=lane_quad|alavus_xbar
     make signoff
 
@@ -102,10 +106,9 @@ a 48 GB machine.
 
 ## Open
 
-Open items stand in `signoff/pending` with their reasons. The main ones are
-the hold misses at both levels and the partition's `scan_out` buffers, for
-which an ECO stage on the routed database does not yet route clean, the RTL
-comparison, the top's drop and mirrored stream, the flat skew of 150 ps,
-the finished partition's 54.1% utilization, and the cell count above the plan. Sign-off is the installed `signoff` command; the
-project's own scripts cover only the scan flush, the reset simulation and the
-floorplan targets that it does not measure.
+Open items stand in `signoff/pending` with their reasons: the top's three
+slew misses. The finished partition's utilization of 53.6% and the skew of
+120.5 ps with the SRAM clock pins are open in the project's own checks, as
+is the cell count above the plan. Sign-off is the installed `signoff`
+command; the project's own scripts cover only the scan flush, the reset
+simulation and the targets that it does not measure.
