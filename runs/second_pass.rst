@@ -188,6 +188,20 @@ the register tree, so that its 218 ps clock-to-output and its inputs' hold
 both gain, which costs this target. The registers alone now spread over
 69.9 ps, against 103.4 ps before the balance offset.
 
+The repeated whole run of the top ends with::
+
+    SIGNOFF OPEN alavus_xbar (not signed off): 28 passed; open: electrical
+
+The scan flush of the top, with the partition's final netlist in its four
+instances, shifted a pattern through all 20 chains, and the four-state reset
+simulation passed at both levels on the final netlists. The partition's
+flush passed on its four chains.
+
+``check-physical-bad-input`` refused each broken input. Its SLVT case first
+came out at 24.7% of the chip, under the limit, because the hold cells that
+it swapped are now HB1xp67 rather than BUFx2. The swap now takes HB1xp67 too,
+and the case fails as it should.
+
 Flow faults found on the way
 ----------------------------
 

@@ -126,7 +126,8 @@ broken_partition = PHYSICAL_PARTITION_NETLIST=$(BAD)/$(1).v PHYSICAL_PARTITION_S
 # The broken netlists are made from the good ones: the last partition
 # instance linked to a module that no netlist holds; every clock tree buffer
 # of the partition swapped for an RVT BUFx4, which makes its registers late
-# against the top's; common LVT and RVT masters swapped for their SLVT twins.
+# against the top's; common LVT and RVT masters, the hold cells among them,
+# swapped for their SLVT twins.
 $(BAD)/top_unlinked.v: $(TOP_NETLIST)
 	@mkdir -p $(@D)
 	sed 's/^\( *\)lane_quad u_quad_b_target /\1lane_quad_spare u_quad_b_target /' $< > $@
@@ -137,7 +138,7 @@ $(BAD)/partition_slow_tree.v: $(PARTITION_NETLIST)
 	sed 's/^\( *\)BUFx12_ASAP7_75t_L \(\\\?clkbuf_\)/\1BUFx4_ASAP7_75t_R \2/' $< > $@
 	grep -q 'BUFx4_ASAP7_75t_R clkbuf_0_clk_core ' $@
 
-slvt_swap := s/\b\(INVx1\|XNOR2x2\|OA21x2\|AO21x1\)_ASAP7_75t_L\b/\1_ASAP7_75t_SL/; s/\bBUFx2_ASAP7_75t_R\b/BUFx2_ASAP7_75t_SL/
+slvt_swap := s/\b\(INVx1\|XNOR2x2\|OA21x2\|AO21x1\)_ASAP7_75t_L\b/\1_ASAP7_75t_SL/; s/\bBUFx2_ASAP7_75t_R\b/BUFx2_ASAP7_75t_SL/; s/\bHB1xp67_ASAP7_75t_R\b/HB1xp67_ASAP7_75t_SL/
 
 $(BAD)/top_slvt.v: $(TOP_NETLIST)
 	@mkdir -p $(@D)
