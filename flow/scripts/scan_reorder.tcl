@@ -7,15 +7,41 @@ proc leaf_net {inst} {
   return [[$inst findITerm CLK] getNet]
 }
 
-proc scan_successor {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
+# The flop whose scan input a net reaches, directly or through buffers that
+# placement repair put on the link (at the top, a link can cross a die). Only
+# buffers are followed, at most four deep (none for the port's own net), and
+# a link that reaches two scan inputs is an error.
+proc scan_successor {net {depth_limit 4}} {
+  set frontier [list $net]
+  for {set depth 0} {$depth <= $depth_limit} {incr depth} {
+    set found {}
+    set next {}
+    foreach each $frontier {
+      foreach iterm [$each getITerms] {
+        if {[$iterm getMTerm] eq "NULL" || ![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+          lappend ::link_buffers $inst
+        }
+      }
     }
+    if {[llength $found] > 1} {
+      error "[$net getName] reaches [llength $found] scan inputs"
+    }
+    if {[llength $found] == 1} {
+      return [lindex $found 0]
+    }
+    set frontier [lsearch -all -inline -not -exact $next NULL]
   }
   return ""
 }
 
+set ::link_buffers {}
 set report [open $build_dir/reports/6_cts_scan.rpt w]
 set leaf_report [open $build_dir/reports/6_cts_scan_leaves.rpt w]
 dict for {clock chain_ports} $scan_chains {
@@ -26,7 +52,7 @@ dict for {clock chain_ports} $scan_chains {
     # CHAIN AS STITCHED
     # At the top, scan_in reaches its first flop through a port buffer.
     set head [$scan_in getNet]
-    while {[scan_successor $head] eq ""} {
+    while {[scan_successor $head 0] eq ""} {
       set buffers [lmap iterm [$head getITerms] {
         expr {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
       }]
@@ -36,7 +62,7 @@ dict for {clock chain_ports} $scan_chains {
       set head [[[[lindex $buffers 0] getInst] findITerm Y] getNet]
     }
     set chain {}
-    set inst [scan_successor $head]
+    set inst [scan_successor $head 0]
     while {$inst ne ""} {
       lappend chain $inst
       set inst [scan_successor [[$inst findITerm QN] getNet]]
@@ -108,5 +134,43 @@ dict for {clock chain_ports} $scan_chains {
       [dict size $members] $changes_before $changes_after]
   }
 }
+
+# A buffer that only carried a link that the new order no longer has drives
+# nothing: remove it, and any buffer that then drives nothing in turn. Its
+# pins are disconnected first, and its output net goes once it is empty.
+set removed 0
+set candidates [lsort -unique [lmap inst $::link_buffers {$inst getName}]]
+while {[llength $candidates]} {
+  set again {}
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    puts $leaf_report "removed $name, which drove no load after stitching"
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    if {$input ne "NULL"} {
+      foreach iterm [$input getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+          lappend again [$driver getName]
+        }
+      }
+    }
+  }
+  set candidates [lsort -unique $again]
+}
+puts $leaf_report "buffers removed from links: $removed"
 close $report
 close $leaf_report

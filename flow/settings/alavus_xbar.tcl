@@ -57,7 +57,7 @@ set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_spacing 100.0           ;# um between trunk buffers
 set trunk_leaf_gap 2.0            ;# um from the band's edge to a partition's leaf buffer
 set balance_tolerance 12.0        ;# ps, over half a trunk buffer's delay
-set balance_offset 24.0           ;# ps: flat timing read the partitions 36 ps after the top's registers, the tree 12
+set balance_offset -15.0          ;# ps: routed, flat timing read the top's registers 18 ps and the partitions' 2.5 ps later than the tree's estimate
 set balance_steps 16
 set memory_clock_pin clk
 set memory_clock_lead 0           ;# levels of the register tree above the nearest leaf
