@@ -206,20 +206,29 @@ check-bad-input:
 
 # SIGN-OFF
 # Both levels are built to their GDS, the partition first, since the top is
-# built with its final views and layout. Each level then gets a whole run, and
-# the project's own checks run on the final netlists. Every step runs even if
-# an earlier one fails, and the target fails if any did.
+# built with its final views and layout, and then the ECO revision on the
+# closed top (eco/eco.mk). Each level and the revision then get a whole run,
+# and the project's own checks run on the final netlists. Every step runs even
+# if an earlier one fails, and the target fails if any did.
+ECO_CHECK_ARGUMENTS := DESIGN=alavus_xbar NETLIST_STAGE=final DESIGN_BUILD=build/alavus_xbar_eco \
+  STITCH_REPORT=build/alavus_xbar_eco/reports/eco_scan.rpt CHECK_CONSTRAINTS=constraints/alavus_xbar_eco \
+  CHECK_OUT=build/checks/alavus_xbar_eco
+ECO_PHYSICAL_ARGUMENTS := TOP_BUILD=build/alavus_xbar_eco TOP_CONSTRAINTS=constraints/alavus_xbar_eco \
+  PHYSICAL_OUT=build/physical_eco
 signoff:
 	$(MAKE) final DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 	$(MAKE) views DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 	$(MAKE) final DESIGN=alavus_xbar SDC=constraints/alavus_xbar/func.sdc
 	$(MAKE) handoff DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 	$(MAKE) handoff DESIGN=alavus_xbar SDC=constraints/alavus_xbar/func.sdc
+	$(MAKE) -f eco/eco.mk eco-handoff
 	@failed=0; \
 	for step in "-f flow/signoff.mk signoff-whole" \
 	  "-f checks/checks.mk check-scan-flush check-reset-sim DESIGN=$(PARTITION) NETLIST_STAGE=final" \
 	  "-f checks/checks.mk check-scan-flush check-reset-sim DESIGN=alavus_xbar NETLIST_STAGE=final" \
-	  "-f checks/physical/physical.mk check-physical"; do \
+	  "-f checks/physical/physical.mk check-physical" \
+	  "-f checks/checks.mk check-scan-flush check-reset-sim $(ECO_CHECK_ARGUMENTS)" \
+	  "-f checks/physical/physical.mk check-physical $(ECO_PHYSICAL_ARGUMENTS)"; do \
 	  echo "=== make $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== failed: make $$step"; }; \
 	done; \

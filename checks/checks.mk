@@ -9,6 +9,9 @@ PARTITION_STAGE ?= $(NETLIST_STAGE)
 CHECK_JOBS ?= 2
 CHECK_TIMEOUT ?= 3600
 CHECKS_BUILD := build/checks
+# The ECO revision is checked with its own constraints, build folder, stitch
+# report and output folder, given on the command line.
+CHECK_CONSTRAINTS ?= constraints/$(DESIGN)
 export PYTHONDONTWRITEBYTECODE := 1
 
 .PHONY: check-scan-flush check-scan-flush-bad-input check-reset-sim check-reset-sim-bad-input
@@ -28,12 +31,12 @@ DESIGN_NETLIST := $(call gate_netlist,$(DESIGN),$(NETLIST_STAGE),$(DESIGN_BUILD)
 # Chains are stitched at global placement and stitched again by leaf once the
 # clock tree is built.
 stitch_report = $(1)/reports/$(if $(filter 4_gpl 5_place,$(2)),4_gpl_scan.rpt,6_cts_scan.rpt)
-STITCH_REPORT := $(call stitch_report,$(DESIGN_BUILD),$(NETLIST_STAGE))
+STITCH_REPORT ?= $(call stitch_report,$(DESIGN_BUILD),$(NETLIST_STAGE))
 ifneq ($(DESIGN),$(PARTITION))
 PARTITION_NETLIST := $(call gate_netlist,$(PARTITION),$(PARTITION_STAGE),$(PARTITION_BUILD))
 PARTITION_REPORT := $(call stitch_report,$(PARTITION_BUILD),$(PARTITION_STAGE))
 endif
-CHECK_OUT := $(CHECKS_BUILD)/$(DESIGN)
+CHECK_OUT ?= $(CHECKS_BUILD)/$(DESIGN)
 
 $(CHECKS_BUILD)/netlists/%.v: build/%.odb checks/gate_sim/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -67,8 +70,8 @@ $(MEMORY_MODELS): $(CHECKS_BUILD)/models/%.v: $(KIT_VERILOG)/%.v
 # A check whose inputs cannot be found or made writes a FAIL report and stops,
 # so that no earlier report is left to be read as this run's.
 NETLISTS := $(DESIGN_NETLIST) $(PARTITION_NETLIST)
-SHIFT_INPUTS := $(NETLISTS) $(GATE_MODELS) $(STITCH_REPORT) $(PARTITION_REPORT) constraints/$(DESIGN)/shift.sdc
-RESET_INPUTS := $(NETLISTS) $(GATE_MODELS) constraints/$(DESIGN)/func.sdc
+SHIFT_INPUTS := $(NETLISTS) $(GATE_MODELS) $(STITCH_REPORT) $(PARTITION_REPORT) $(CHECK_CONSTRAINTS)/shift.sdc
+RESET_INPUTS := $(NETLISTS) $(GATE_MODELS) $(CHECK_CONSTRAINTS)/func.sdc
 
 define make_inputs
 	@mkdir -p $(1) && rm -f $(1)/$(2)
@@ -80,7 +83,7 @@ endef
 # SCAN FLUSH
 # Every chain is traced against the stitch report and flushed in shift mode.
 flush_arguments = --design $(DESIGN) --netlist $(1) --report $(STITCH_REPORT) \
-  --constraints constraints/$(DESIGN)/shift.sdc --models $(GATE_MODELS) --bench checks/scan_flush/flush_bench.sv \
+  --constraints $(CHECK_CONSTRAINTS)/shift.sdc --models $(GATE_MODELS) --bench checks/scan_flush/flush_bench.sv \
   --jobs $(CHECK_JOBS) --timeout $(CHECK_TIMEOUT) --out $(2) \
   $(if $(PARTITION_NETLIST),--partition-netlist $(PARTITION_NETLIST) --partition-report $(PARTITION_REPORT))
 
@@ -103,7 +106,7 @@ check-scan-flush-bad-input:
 	@cat $(CHECK_OUT)/bad_scan/bad_input.rpt
 
 # RESET SIMULATION
-reset_arguments = --design $(DESIGN) --netlist $(1) --constraints constraints/$(DESIGN)/func.sdc \
+reset_arguments = --design $(DESIGN) --netlist $(1) --constraints $(CHECK_CONSTRAINTS)/func.sdc \
   --models $(GATE_MODELS) --bench checks/reset_sim/reset_bench.v --timeout $(CHECK_TIMEOUT) --out $(2) \
   $(if $(PARTITION_NETLIST),--partition-netlist $(PARTITION_NETLIST))
 

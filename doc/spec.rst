@@ -602,7 +602,9 @@ Clock tree, scan and clock gating
   ``clk_axi`` chain, and no chain mixes the two clocks. Once the tree is built,
   each chain keeps its flops and its ends and is stitched again one leaf after
   another, so that a shift path crosses between leaves only where the chain
-  leaves a leaf. Every chain is flushed in simulation at 10 ns.
+  leaves a leaf. The walk along a chain follows the buffers that placement
+  repair put on a link, and a buffer that carried only a link of the old order
+  is removed. Every chain is flushed in simulation at 10 ns.
 
 Implementation margins
 ----------------------
@@ -627,8 +629,9 @@ setup at SS (flow)       15 ps        10 ps        the partition lost 13 ps from
 slew and capacitance     10%          20%          14 top pins went over 320 ps at 10%
 slew (ECO stage)         288 ps       288 ps       10% under the cells' 320 ps, on extracted wires,
                                                    which sign-off read to within 0.1 ps
-tree balance offset      none         24 ps        flat timing read the partitions' registers 36 ps
-                                                   after the top's, where the tree's estimate gave 12
+tree balance offset      none         -15 ps       routed, flat timing read the top's registers 18 ps
+                                                   and the partitions' 2.5 ps later than the tree's
+                                                   estimate (closure pass)
 hold at FF (ECO stage)   1 ps         3 ps         an ECO routes the whole level again, which takes
                                                    73 min in the partition
 =======================  ===========  ===========  ===================================================

@@ -7,11 +7,26 @@ ECO_BASE_RTL := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard r
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(ECO_BASE_RTL))
 ECO_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) design.json eco/rtl.patch eco/tb.patch
 
-.PHONY: eco-sources eco-synth
+ECO_THREADS ?= 8
+ECO_BASE := build/$(ECO_DESIGN)
+ECO_SDC := constraints/$(ECO_DESIGN)_eco/func.sdc
+ECO_SDC_FILES := $(ECO_SDC) $(filter-out $(ECO_SDC),$(wildcard constraints/$(ECO_DESIGN)_eco/*.sdc))
+ECO_PARTITION_VIEWS := build/lane_quad/views/lane_quad.lef \
+  $(foreach corner,slow typical fast,build/lane_quad/views/lane_quad_$(corner).lib)
+ECO_LOAD := flow/scripts/load.tcl flow/settings/platform.tcl flow/settings/$(ECO_DESIGN).tcl
+ECO_VIEWS := $(ECO_BUILD)/views/$(ECO_DESIGN).lef \
+  $(foreach corner,slow typical fast,$(ECO_BUILD)/views/$(ECO_DESIGN)_$(corner).lib)
+ECO_HANDOFF := build/handoff/$(ECO_DESIGN)_eco
+
+.PHONY: eco-sources eco-synth eco-route eco-final eco-views eco-handoff eco-all
 .DELETE_ON_ERROR:
 
 eco-sources: $(ECO_SRC)/design.json
 eco-synth: $(ECO_BUILD)/1_synth.v
+eco-route: $(ECO_BUILD)/7_eco.odb
+eco-final: $(ECO_BUILD)/8_final.odb
+eco-views: $(ECO_VIEWS)
+eco-all: eco-synth eco-final eco-views
 
 # PATCHED SOURCES
 # The base's RTL, bench and model stay as they are, and the ECO revision is
@@ -45,5 +60,69 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/eco_synth
 	  yosys -c flow/scripts/synth.tcl -l $(ECO_BUILD)/logs/1_synth.log > /dev/null \
 	  || { tail -n 20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }; \
 	echo "1_synth $$(($$(date +%s) - start)) s" > $(ECO_BUILD)/logs/1_synth.runtime
+
+# PHYSICAL ECO
+# The revision edits the closed base's final database with the base's
+# extracted parasitics: pins, stage cells, scan joins, repairs and an
+# incremental route. The base level is built first, by the main Makefile.
+$(ECO_BASE)/8_final.odb $(ECO_BASE)/final.spef &: FORCE
+	$(MAKE) --no-print-directory -f Makefile final DESIGN=$(ECO_DESIGN) SDC=constraints/$(ECO_DESIGN)/func.sdc
+
+# The base's build also finishes the partition, whose layout the stream reads.
+build/lane_quad/final.gds: $(ECO_BASE)/8_final.odb ;
+
+$(ECO_BUILD)/stamps/eco_route: $(ECO_BASE)/8_final.odb $(ECO_BASE)/final.spef FORCE
+	@$(STAMP) $@ "BASE,PINS,STAGE CELLS,CLOCK LEAVES,GLOBAL ROUTE,REPAIR,CELL COUNT" flow/settings/$(ECO_DESIGN)_eco.tcl \
+	  $(ECO_BASE)/8_final.odb $(ECO_BASE)/final.spef $(ECO_PARTITION_VIEWS) \
+	  $(ECO_SDC_FILES) $(ECO_LOAD) flow/settings/$(ECO_DESIGN)_eco.tcl flow/scripts/eco_revision.tcl \
+	  flow/scripts/supply_check.tcl
+
+# One openroad run with the ECO's build folder, constraints and the
+# partition's final views.
+define eco_openroad
+	@mkdir -p $(ECO_BUILD)/logs
+	@start=$$(date +%s); \
+	echo "openroad $(2) > $(ECO_BUILD)/logs/$(1).log"; \
+	DESIGN=$(ECO_DESIGN) BUILD=$(ECO_BUILD) SDC=$(ECO_SDC) PARTITION_VIEW_DIR=build/lane_quad/views \
+	  THREADS=$(ECO_THREADS) $(3) openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_BUILD)/logs/$(1).log $(2) \
+	  > $(ECO_BUILD)/logs/$(1).out 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/$(1).out; exit 1; }; \
+	echo "$(1) $$(($$(date +%s) - start)) s at $(ECO_THREADS) threads" > $(ECO_BUILD)/logs/$(1).runtime
+endef
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/stamps/eco_route
+	$(call eco_openroad,7_eco,flow/scripts/eco_revision.tcl)
+
+# FINISHING
+# The base's final stage: fill, netlist, GDS and parasitics.
+$(ECO_BUILD)/stamps/eco_final: $(ECO_BUILD)/7_eco.odb build/lane_quad/final.gds FORCE
+	@$(STAMP) $@ FINISHING flow/settings/$(ECO_DESIGN).tcl $< build/lane_quad/final.gds $(ECO_PARTITION_VIEWS) \
+	  $(ECO_SDC_FILES) $(ECO_LOAD) flow/scripts/final.tcl flow/scripts/stream.py flow/scripts/stage_report.tcl \
+	  flow/scripts/supply_check.tcl
+
+$(ECO_BUILD)/8_final.odb $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.spef &: $(ECO_BUILD)/stamps/eco_final
+	$(call eco_openroad,8_final,flow/scripts/final.tcl)
+
+# VIEWS AND HAND-OFF
+# Each corner's timing model in a session of its own, as the base's.
+$(ECO_BUILD)/stamps/eco_views: $(ECO_BUILD)/8_final.odb $(ECO_BUILD)/final.spef FORCE
+	@$(STAMP) $@ TIMING,VIEWS flow/settings/$(ECO_DESIGN).tcl $(ECO_BUILD)/8_final.odb $(ECO_BUILD)/final.spef $(ECO_SDC_FILES) $(ECO_LOAD) \
+	  flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
+
+$(ECO_VIEWS) &: $(ECO_BUILD)/stamps/eco_views
+	$(call eco_openroad,views_abstract,flow/scripts/abstract.tcl,VIEW_SOURCE=8_final VIEW_DIR=$(ECO_BUILD)/views)
+	$(call eco_openroad,views_slow,flow/scripts/timing_model.tcl,VIEW_SOURCE=8_final VIEW_DIR=$(ECO_BUILD)/views VIEW_CORNER=slow)
+	$(call eco_openroad,views_typical,flow/scripts/timing_model.tcl,VIEW_SOURCE=8_final VIEW_DIR=$(ECO_BUILD)/views VIEW_CORNER=typical)
+	$(call eco_openroad,views_fast,flow/scripts/timing_model.tcl,VIEW_SOURCE=8_final VIEW_DIR=$(ECO_BUILD)/views VIEW_CORNER=fast)
+
+eco-handoff: eco-all
+	@mkdir -p $(ECO_HANDOFF)/constraints
+	cp $(ECO_BUILD)/final.gds $(ECO_HANDOFF)/$(ECO_DESIGN).gds
+	cp $(ECO_BUILD)/8_final.odb $(ECO_HANDOFF)/$(ECO_DESIGN).odb
+	cp $(ECO_BUILD)/final.v $(ECO_HANDOFF)/$(ECO_DESIGN).v
+	cp $(ECO_BUILD)/final.spef $(ECO_HANDOFF)/$(ECO_DESIGN).spef
+	cp $(ECO_VIEWS) $(ECO_HANDOFF)/
+	cp $(ECO_SDC_FILES) $(ECO_HANDOFF)/constraints/
+	BUILD=$(ECO_BUILD) PIN_ORDER=$(ECO_HANDOFF)/$(ECO_DESIGN).pins openroad -exit -no_init \
+	  -log $(ECO_BUILD)/logs/pin_order.log flow/scripts/pin_order.tcl > /dev/null
 
 FORCE:

@@ -24,14 +24,17 @@ endef
 .PHONY: ci-signoff signoff-lock signoff-function signoff-whole
 
 # CI
-# The two levels' source and bench runs go side by side, seven cores each,
-# since their mutants take most of the time.
-FUNCTION_CORES ?= 7
+# The source and bench runs of both levels and of the ECO revision's patched
+# sources go side by side, five cores each, since their mutants take most of
+# the time.
+FUNCTION_CORES ?= 5
+FUNCTION_DESIGNS := $(DESIGNS) alavus_xbar_eco
 ci_steps := lock function $(foreach design,$(DESIGNS),early-$(design))
 
 signoff-function:
-	$(MAKE) --no-print-directory -f flow/signoff.mk -j 2 SIGNOFF_CORES=$(FUNCTION_CORES) \
-		$(foreach design,$(DESIGNS),signoff-function-$(design))
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-sources
+	$(MAKE) --no-print-directory -f flow/signoff.mk -j 3 SIGNOFF_CORES=$(FUNCTION_CORES) \
+		$(foreach design,$(FUNCTION_DESIGNS),signoff-function-$(design))
 
 ci-signoff:
 	@passed=0; failed=0; \
@@ -70,15 +73,17 @@ signoff-early-%:
 
 # WHOLE RUNS
 # The partition's run comes first, since the top's levels check reads it from
-# build/signoff/lane_quad. Both levels are run, and a FAIL or ERROR in either
-# fails the target.
+# build/signoff/lane_quad, and the ECO revision's last. All three are run, and a
+# FAIL or ERROR in any fails the target.
+WHOLE_DESIGNS := $(DESIGNS) alavus_xbar_eco
+
 SIGNOFF_WHOLE_OUT ?= build/signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS ?=
 
 signoff-whole:
 	@failed=0; \
-	for design in $(DESIGNS); do \
+	for design in $(WHOLE_DESIGNS); do \
 		echo "=== signoff $$design"; \
 		$(MAKE) --no-print-directory -f flow/signoff.mk signoff-whole-$$design || failed=$$((failed + 1)); \
 	done; \

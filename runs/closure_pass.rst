@@ -249,6 +249,71 @@ inserted one delay cell and routed all 44,231 signal nets again, which took
 4,942 s. Rerouting every net for one cell is the cost of the approach that
 routed clean; a reroute of the changed nets alone was not tried here.
 
+Top rebuild from its clock tree
+-------------------------------
+
+Both open items were fixed at their cause and the top rebuilt from its clock
+tree stage on the same partition views (flow at the commit that follows
+18048d9, eight threads; the partition's clock tree database came out
+byte-identical, a3a934ab, so nothing below it ran again).
+
+- The reorder's walk from one flop to the next now follows buffers on the
+  link, up to four deep, and a buffer that carried only a link of the old
+  order is removed. On the rebuilt top tree chains 16 to 18 list 804 flops
+  each, and seven link buffers (``wire8042`` to ``wire8057``) were removed::
+
+    chain 16     83 leaves  leaf changes   317 as stitched,    82 reordered
+    chain 17    103 leaves  leaf changes   383 as stitched,   102 reordered
+    chain 18     81 leaves  leaf changes   300 as stitched,    80 reordered
+    buffers removed from links: 7
+
+- The balance offset is taken from this pass's flat arrivals. Routed, the
+  top's registers came 18 ps later than the tree's estimate (492.0 to
+  510.1 ps) and the partitions' 2.5 ps later (468.0 to 470.5 ps), so the
+  offset is now -15 ps in place of +24 ps. The tree put one delay buffer
+  ahead of the top's registers in place of three::
+
+    step  0  partition registers  468.0 ps  top registers  424.5 ps  gap with offset   28.5 ps
+    step  1  partition registers  468.0 ps  top registers  446.9 ps  gap with offset    6.1 ps
+
+The ECO stage read setup +14.1 ps and hold +9.2 ps on the extracted wires,
+found 52 electrical violators (one grant inverter at 325.9 ps, the others over
+the 288 ps ECO limit) and resized 17 drivers in one pass, with no pin left
+over the limit. Run times: tree 212 s, global route 332 s, detailed route
+1,541 s, ECO 1,906 s, finishing 366 s.
+
+====================================  ==============  ==================
+Figure                                before          after rebuild
+====================================  ==============  ==================
+sign-off, ``alavus_xbar``             PASS, 29        PASS, 29
+setup at SS (sign-off)                +54.3 ps        +17.9 ps
+hold at FF (sign-off)                 +13.1 ps        +9.6 ps
+flat setup at SS, ``func``            +52.6 ps        +4.0 ps
+flat hold at FF, ``func``             -4.6 ps         +3.9 ps
+flat hold at FF, ``shift``            -4.2 ps         +4.9 ps
+skew over 41,002 sinks, SS / FF       94.3 / 71.6 ps  77.1 / 56.8 ps
+top scan flush                        17 of 20        20 of 20
+top cells (hold cells)                23,070 (2,758)  23,350 (2,969)
+power                                 171.3 mW        171.4 mW
+top static drop                       0.85%           0.85%
+====================================  ==============  ==================
+
+Sign-off ran with ``--record`` (``make -f flow/signoff.mk
+signoff-whole-alavus_xbar``, four cores), and the flat checks, skew, Vt mix,
+utilization and channels by ``make -f checks/physical/physical.mk
+check-physical``. The scan flush and reset simulation ran on the final
+netlists with the partition's (``check-scan-flush check-reset-sim``); the
+reset simulation passed in both ``clk_axi`` phases.
+
+The setup margin went down where the top's registers and ``clk_axi`` moved
+earlier. The worst path of the whole chip flat, and of the top's sign-off, is
+``rst_core_n`` into ``u_axi_slave/s_axi_awready`` (a ``clk_core`` input budget
+captured in ``clk_axi``) at +4.0 ps flat and +17.9 ps in sign-off: its input
+carries the five delay cells that hold repair put on ``rst_core_n`` for the
+0 ps minimum budget into ``u_core_reset``. The worst ``clk_core`` path flat is
++48.0 ps. Both are met; the thin one is listed here as a weakness, since a
+later change to the ``clk_axi`` balance moves it.
+
 Other items
 -----------
 

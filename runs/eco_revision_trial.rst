@@ -59,3 +59,61 @@ make rules for the revision and its scan flush report
 The global router left M7 unused over ``u_quad_b_target`` when M7 was the top
 layer, and sent every stage wire through the channels on M2 and M3. The
 script routes globally with an empty M8 above and routes in detail up to M7.
+
+First routed revision on the closed base
+----------------------------------------
+
+The revision ran on the closed base of the closure pass (top rebuild, 23,350
+cells, so at most 1,167 added or moved) through ``make -f eco/eco.mk
+eco-all`` at eight threads: global route, then a detailed route of the whole
+top (2,110 s, 0 violations), then the base's finishing stage (318 s). The
+first attempt stopped at the detailed route on ``-top_routing_layer``, which
+this OpenROAD refuses (DRT-0510); the script now sets the routing layers
+ahead of it. At global route the script added 1,093 cells (332 stage flops,
+332 port cells, 4 reset gates, 364 repeaters, 61 hold cells), moved, resized
+and removed none, and every stage path met::
+
+  paths                                            setup SS      hold FF
+  phy_b_target_* port to receive stage             102.8 ps       7.3 ps
+  receive stage to u_quad_b_target                 451.4 ps      97.3 ps
+  u_quad_b_target to transmit stage                551.8 ps      26.1 ps
+  transmit stage to phy_b_target_* port             63.8 ps      86.4 ps
+
+Its whole sign-off run, on a copy of that build in a separate checkout beside
+the base's build, ended in SIGNOFF FAIL (runs/reports, ECO first route
+signoff): ``frozen``, ``goals`` (7 of 7, the cell count among them), ``drc``,
+``lvs``, ``bench``, ``mutants``, ``corners`` and the constraint checks passed;
+``levels`` failed only because that checkout had no run of the partition
+beside it, and ``record`` because the revision has no row in
+runs/signoff.csv yet. The real failures, with their causes:
+
+- ``equiv`` and ``rtl``: 182 and 252 registers' next states differ, all 164
+  receive stage flops and, downstream, ``g_output[15].u_arbiter`` and
+  ``u_sequencer_b``. Two causes, read from the script. The receive stage put
+  its port inverter ahead of D, so each flop held the inverse of the patched
+  RTL's register, which the register comparison does not allow. And the
+  scan join, which cuts the link after a leaf's last flop, moved the first
+  cell of the link to the new flop's output; where that cell was a placement
+  repair buffer that also drove functional loads, those loads moved with it.
+- ``gatesim``: output 15 carried wrong words in every test on the final
+  netlist (the moved buffer above).
+- ``slack``: hold at SS -7.6 ps on ``phy_b_target_rx_data[98]`` into its
+  stage flop, and -5.1 ps on bit 104: the port inverter drove 22 fF over the
+  long wire at 168 ps of slew into D, and the flop's hold time grows with its
+  slew. Global route had both above the 10 ps margin, which was judged at
+  every corner at once.
+- ``electrical``: slew at SS on 10 pins, worst
+  ``phy_b_target_tx_data[123]$_DFF_P_/D`` at 393 ps and
+  ``eco_phy_hold_34/A`` at 365 ps, against 320 ps.
+
+The script now builds the receive stage as the RTL has it (the port drives D,
+through an AND2 with ``logic_reset_n`` for ``rx_valid``, and an inverter beside
+the flop turns QN back for the partition; a moved input's long wire gets its
+repeater halfway from the pin), cuts each scan link below the last net on its
+path that has more than one load, and reads hold by corner with 25 ps at SS
+and 10 ps at FF. At FF, 25 ps would have taken 189 endpoints, over the cell
+limit. The slew misses on extracted wires have no fix in the script yet: the
+repeater passes judge global route wires with a 20% margin. The fixed script
+was started on the same base and had not finished when this record was
+written; its figures are not in this record, and the items stand in the
+pending list.

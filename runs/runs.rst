@@ -143,6 +143,16 @@ FF.
      - 0
      - 23,070
      - 112,700 die
+   * - `Closure pass`_, top rebuild
+     - alavus_xbar
+     - tree to GDS, ECO, whole sign-off
+     - +17.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 23,350
+     - 112,700 die
    * - `ECO revision trial`_
      - alavus_xbar_eco
      - global route, on the second-pass top
@@ -152,6 +162,16 @@ FF.
      - 0
      - 
      - 24,212
+     - 112,700 die
+   * - `ECO revision trial`_, first route on the closed base
+     - alavus_xbar_eco
+     - GDS, whole sign-off (FAIL)
+     - +15.3
+     - 0
+     - -7.6 at SS
+     - 0
+     - 0
+     - 24,443
      - 112,700 die
 
 .. _Trial synthesis: trial_synthesis.rst

@@ -1,18 +1,18 @@
 name,figure,value
 alavus_xbar,bench_rx_tx_latency_cycles,22
 alavus_xbar,bench_stream_dwords_per_cycle,1
-alavus_xbar,cell_area_um2,2920.77
+alavus_xbar,cell_area_um2,2940.86
 alavus_xbar,core_area_um2,111224
 alavus_xbar,die_area_um2,112699
 alavus_xbar,excepted_endpoints,0
 alavus_xbar,exceptions,2
-alavus_xbar,hold_slack_ns,0.013059
+alavus_xbar,hold_slack_ns,0.009638
 alavus_xbar,period_ns,1
-alavus_xbar,power_mw,171.275
-alavus_xbar,setup_slack_ns,0.054275
+alavus_xbar,power_mw,171.373
+alavus_xbar,setup_slack_ns,0.017933
 alavus_xbar,synth_cells,15747
 alavus_xbar,timed_endpoints,15310
-alavus_xbar,wire_length_um,370721
+alavus_xbar,wire_length_um,375411
 lane_quad,bench_rx_tx_latency_cycles,22
 lane_quad,bench_stream_dwords_per_cycle,1
 lane_quad,cell_area_um2,7246.76

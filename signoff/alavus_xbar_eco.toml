@@ -54,11 +54,11 @@ reason = "the chip floorplan revision moves link B's target-side quad east, so i
 # ECO SIZE
 # At most 5% of the top's cells may be added or moved, and no base cell moved, removed or resized. The base
 # count is taken from the closed base, build/alavus_xbar/8_final.odb, as the stage report counts it
-# (instances less taps, fill and macros): 23,138 cells, so floor(0.05 * 23138) = 1156.
+# (instances less taps, fill and macros): 23,350 cells, so floor(0.05 * 23350) = 1167.
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
-max = 1156
+max = 1167
 
 [[goal]]
 figure = "cells_moved"

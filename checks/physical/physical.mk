@@ -9,6 +9,8 @@ PARTITION_BUILD ?= build/lane_quad
 TOP_BUILD ?= build/alavus_xbar
 PARTITION_STAGE ?= 8_final
 TOP_STAGE ?= 8_final
+# The ECO revision gives its own build folder, constraints and output folder.
+TOP_CONSTRAINTS ?= constraints/alavus_xbar
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
@@ -47,7 +49,7 @@ flat_environment = PHYSICAL_CHECK=$(1) PHYSICAL_MODE=$(2) PHYSICAL_CORNER=$(3) \
   PHYSICAL_TOP_PARASITICS="$(call stage_parasitics,$(TOP_STAGE))" \
   PHYSICAL_PARTITION_NETLIST=$(PARTITION_NETLIST) PHYSICAL_PARTITION_SPEF=$(PARTITION_SPEF) \
   PHYSICAL_PARTITION_STAGE=$(PARTITION_STAGE) PHYSICAL_PARTITION_PARASITICS="$(call stage_parasitics,$(PARTITION_STAGE))" \
-  PHYSICAL_SDC=constraints/alavus_xbar/$(2).sdc
+  PHYSICAL_SDC=$(TOP_CONSTRAINTS)/$(2).sdc
 netlist_environment = PHYSICAL_CHECK=vt_mix PHYSICAL_REPORT=$(PHYSICAL_OUT)/vt_mix.rpt \
   PHYSICAL_TOP_NETLIST=$(TOP_NETLIST) PHYSICAL_TOP_STAGE=$(TOP_STAGE) \
   PHYSICAL_PARTITION_NETLIST=$(PARTITION_NETLIST) PHYSICAL_PARTITION_STAGE=$(PARTITION_STAGE)

@@ -345,28 +345,31 @@ foreach entry $stage {
   set tag ${signal}_$bit
   set gate ""
   if {$direction eq "rx"} {
+    # The flop holds the port's value, as the patched RTL's register does:
+    # the port drives its D pin, through the reset gate for rx_valid, and an
+    # inverter beside it turns its QN back into the register's value for the
+    # partition.
     set register [escaped "${side}_$signal\[$bit\]"]
     set flop [new_cell $revision_rx_flop [expr {$signal eq "rx_valid" ? "$register\$_SDFF_PN0_" : "$register\$_DFF_P_"}]]
-    set port_cell [new_cell [expr {$signal eq "rx_valid" ? $revision_port_buffer : $revision_port_inverter}] \
-      ${revision_prefix}_port_$tag]
+    set port_cell [new_cell $revision_port_inverter ${revision_prefix}_port_$tag]
     set stage_net [new_net $register]
     foreach iterm $base_iterms {
       $iterm disconnect
       $iterm connect $stage_net
     }
-    [$port_cell findITerm A] connect $port_net
-    set port_side [new_net ${revision_prefix}_$tag]
-    [$port_cell findITerm Y] connect $port_side
     if {$signal eq "rx_valid"} {
       set gate [new_cell $revision_reset_gate ${revision_prefix}_reset_$tag]
-      [$gate findITerm A] connect $port_side
+      [$gate findITerm A] connect $port_net
       set cleared [new_net ${revision_prefix}_${tag}_cleared]
       [$gate findITerm Y] connect $cleared
       [$flop findITerm D] connect $cleared
     } else {
-      [$flop findITerm D] connect $port_side
+      [$flop findITerm D] connect $port_net
     }
-    [$flop findITerm QN] connect $stage_net
+    set flop_side [new_net ${revision_prefix}_$tag]
+    [$flop findITerm QN] connect $flop_side
+    [$port_cell findITerm A] connect $flop_side
+    [$port_cell findITerm Y] connect $stage_net
   } else {
     set flop [new_cell $revision_tx_flop "[escaped "phy_${side}_$signal\[$bit\]"]\$_DFF_P_"]
     set port_cell [new_cell $revision_port_inverter ${revision_prefix}_port_$tag]
@@ -425,23 +428,15 @@ foreach cells $stage_cells {
   dict set leaves $chosen sinks [linsert [dict get $leaves $chosen sinks] end $flop]
   [$flop findITerm CLK] connect [dict get $leaves $chosen net]
 
-  # Starting places, the receive port cell in the ECO channel's region
+  # Starting places: every stage cell beside its leaf
   lassign [[dict get $leaves $chosen driver] getLocation] leaf_x leaf_y
   set port_cell [dict get $cells port_cell]
   set gate [dict get $cells gate]
-  foreach inst [list $flop $gate [expr {[dict get $cells direction] eq "tx" ? $port_cell : ""}]] {
+  foreach inst [list $flop $gate $port_cell] {
     if {$inst ne ""} {
       $inst setLocation $leaf_x $leaf_y
       $inst setPlacementStatus PLACED
     }
-  }
-  if {[dict get $cells direction] eq "rx"} {
-    set pin_y [expr {round(($revision_pin_first + $index * $revision_pin_pitch) * $dbu)}]
-    set x [expr {[$core xMax] - [[$port_cell getMaster] getWidth]}]
-    $port_cell setLocation [expr {[$core xMin] + ($x - [$core xMin]) / $site_step * $site_step}] \
-      [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_step * $row_step}]
-    $port_cell setPlacementStatus PLACED
-    join_region $port_cell
   }
 
   # Reset branch nearest the gate
@@ -597,9 +592,31 @@ foreach cells $stage_cells {
   } else {
     set target [[lindex $chain [expr {$position + 1}]] findITerm SI]
   }
-  set link [scan_load $previous_net $target]
-  if {$link eq ""} {
-    error "no scan link from [$previous getName] on chain $chain_index"
+  # The link's path to its target, one net and load at a time. A buffer on the
+  # path may also drive functional loads (placement repair shares it), so the
+  # path is cut below the last net with more than one load: the cells beyond
+  # it carry only the link and move to the new flop's output.
+  set path {}
+  set net $previous_net
+  while 1 {
+    set load [scan_load $net $target]
+    if {$load eq ""} {
+      error "no scan link from [$previous getName] on chain $chain_index"
+    }
+    lappend path [list $net $load]
+    if {$load eq $target} {
+      break
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+  set link [lindex $path 0 1]
+  foreach step $path {
+    lassign $step net load
+    set loads [expr {[llength [$net getBTerms]] + [llength [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]}]
+    if {$loads > 1} {
+      set link $load
+    }
   }
   $link disconnect
   $link connect [[$flop findITerm QN] getNet]
@@ -735,6 +752,25 @@ proc split_net {name net} {
     }
   }
   set ports [lmap bterm [$net getBTerms] {expr {[$bterm getName] in $moved_ports ? $bterm : [continue]}}]
+  # A moved input drives its receive flop: the repeater stands halfway from
+  # the pin and takes the loads, and the port keeps its net.
+  if {[llength $ports] > 0 && $from eq ""} {
+    set pin [center [lindex [[lindex $ports 0] getBPins] 0]]
+    lassign [halfway {*}$pin {*}[center [[lindex [$net getITerms] 0] getInst]]] x y
+    set repeater [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $revision_repeater] \
+      ${revision_prefix}_split_[incr ::port_splits]]
+    set driven [new_net ${revision_prefix}_split_net_$::port_splits]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $driven
+    set core [[ord::get_db_block] getCoreArea]
+    $repeater setLocation [expr {min($x, [$core xMax] - [[$repeater getMaster] getWidth])}] $y
+    $repeater setPlacementStatus PLACED
+    return
+  }
   if {[llength $ports] > 0} {
     lassign [halfway {*}$from {*}[center [lindex [[lindex $ports 0] getBPins] 0]]] x y
     set repeater [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $revision_repeater] \
@@ -842,16 +878,20 @@ proc on_stage {pin} {
   set name [get_full_name $pin]
   expr {[dict exists $::stage_names $name] || [dict exists $::stage_names [file dirname $name]]}
 }
+# Each corner is read with its own margin, and an endpoint below either is
+# listed once.
 proc stage_hold_pins {} {
-  set pins {}
-  foreach end [find_timing_paths -path_delay min -slack_max $::revision_hold_margin -group_path_count 100000 \
-      -endpoint_path_count 1] {
-    set pin [get_property $end endpoint]
-    if {[on_stage [get_property $end startpoint]] || [on_stage $pin]} {
-      lappend pins $pin
+  set pins [dict create]
+  dict for {corner margin} $::revision_hold_margins {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      if {[on_stage [get_property $end startpoint]] || [on_stage $pin]} {
+        dict set pins [get_full_name $pin] $pin
+      }
     }
   }
-  return $pins
+  return [dict values $pins]
 }
 
 # Delay cells ahead of the ECO's endpoints
@@ -1094,8 +1134,10 @@ if {$revision_stop_at eq "global_route"} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route_iterations \
-  -top_routing_layer $top_routing_layer -verbose 1
+# The detailed router stops at the top's own top layer, M7.
+set_routing_layers -signal $signal_bottom_layer-$top_routing_layer \
+  -clock $clock_bottom_layer-$top_routing_layer
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Violations
 set violations 0
@@ -1116,16 +1158,16 @@ if {![design_is_routed]} {
 global_connect
 source flow/scripts/supply_check.tcl
 
-write_db $build_dir/7_route.odb
+write_db $build_dir/7_eco.odb
 
 # EXTRACTED TIMING
 # Extraction rewrites the routed wires, so it comes after the database is
 # written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/7_route.spef
+write_spef $build_dir/7_eco.spef
 foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/7_route.spef
+  read_spef -corner $corner $build_dir/7_eco.spef
 }
 read_constraints
 write_timing $reports/eco_route_timing.rpt

@@ -12,8 +12,8 @@ set revision_pin_pitch 0.192          ;# four M4 tracks, three left free between
 set revision_rx_flop SDFHx3_ASAP7_75t_L
 set revision_tx_flop SDFHx1_ASAP7_75t_L
 set revision_port_inverter INVx4_ASAP7_75t_L
-set revision_port_buffer BUFx4_ASAP7_75t_L   ;# the rx_valid port cell, since its reset gate inverts
-set revision_reset_gate NAND2x1_ASAP7_75t_L
+
+set revision_reset_gate AND2x2_ASAP7_75t_L   ;# rx_valid and logic_reset_n, so that the flop holds the cleared value
 set revision_reset_net logic_reset_n
 set revision_prefix eco_phy
 
@@ -35,10 +35,14 @@ set revision_slew_margin 20           ;# percent, as the top's placement and glo
 set revision_repair_layer M5          ;# wire of the repair's estimates, as the plan's trials
 set revision_repeater BUFx4_ASAP7_75t_L     ;# halfway along a wire still over the limit
 set revision_repair_passes 4
-# The stage's paths are all in clk_core, where the partition read extracted
-# hold 6 ps under global route; the top's 20 ps allow for its clk_axi paths.
-# No ECO stage follows to repair what is left.
-set revision_hold_margin 10           ;# ps at FF on global route wires
+# The stage's paths are all in clk_core. No ECO stage follows to repair what
+# is left. On the first routed revision two receive stage inputs read hold at
+# -6.7 and -4.2 ps at SS on extracted wires (a port inverter driving 22 fF at
+# 168 ps of slew into the flop, whose hold time grows with it), where global
+# route had them above the 10 ps margin; at FF the worst read +7.3 ps. SS gets
+# its own margin; a delay cell beside the flop also gives its D pin a short
+# wire. At FF, 25 ps would take 189 endpoints, over the cell limit.
+set revision_hold_margins {slow 25 fast 10}   ;# ps by corner, on global route wires
 set revision_hold_passes 6
 
 # CELL COUNT

@@ -13,37 +13,33 @@ ASAP7 at 1.0 GHz as one partition, `lane_quad`, placed four times, and a top,
 ![alavus_xbar after finishing](doc/images/alavus_xbar_final.png)
 
 The whole `signoff` runs of `lane_quad` and `alavus_xbar` on this build end
-in SIGNOFF PASS, but the design is not signed off yet: `make signoff` has not
-run from a clean checkout on this flow, and two of the project's own checks
-are open. The RTL is frozen at commit 1348e2a with both outlines. The top's
-scan flush fails three of its 20 chains, which shift their pattern through in
-804 cycles while the stitch report lists 402, 290 and 402 flops, because the
-reorder after the tree stopped at a repair buffer on a chain link. In the
-other open check,
-flat timing across the hierarchy misses hold at FF by up to 4.6 ps on five paths
-from the partitions into the top (and by 4.2 ps on one `scan_in` path in
-shift), because the top's registers now reach 40 ps after the partitions'
-(signoff/pending). The ECO revision's plan, review, patches, constraints,
-sign-off configuration and physical script are in place, and the script has
-run to global route on an earlier base; the revision itself is not built or
-signed off yet.
+in SIGNOFF PASS, and every one of the project's own checks passes on the
+final netlists: flat timing and skew across the hierarchy, Vt mix,
+utilization, channels, the scan flush of all 20 chains and the reset
+simulations. The RTL is frozen at commit 1348e2a with both outlines. The
+base design is not released yet: `make signoff` has not run from a clean
+checkout on this flow. The ECO revision is not signed off: its first routed
+run on the closed base failed sign-off on equivalence, gate simulation, hold
+at SS and slew, the script is fixed at each cause, and the fixed script has
+not run to the end (run records, ECO revision trial).
 
 ## Targets
 
-Figures come from the flow at commit 2b40aa8 and the whole `signoff` runs
-on its build (run records, Closure pass), unless another run is named.
+Figures come from the partition built by the flow at commit 2b40aa8, the
+top rebuilt from its clock tree at commit ac26dfa, and the whole `signoff`
+runs on that build (run records, Closure pass), unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane_quad +52.6 ps; alavus_xbar +54.3 ps; flat +52.6 ps | Closure pass, `check-flat-timing` |
-| Hold, FF | no violation | lane_quad +1.06 ps; alavus_xbar +13.1 ps; flat -4.6 ps on 5 paths (open) | Closure pass, `check-flat-timing` |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane_quad +52.6 ps; alavus_xbar +17.9 ps; flat +4.0 ps (`rst_core_n` into `clk_axi`), +48.0 ps in `clk_core` | Closure pass, top rebuild, `check-flat-timing` |
+| Hold, FF | no violation | lane_quad +1.06 ps; alavus_xbar +9.6 ps; flat +3.9 ps in `func`, +4.9 ps in `shift` | Closure pass, top rebuild, `check-flat-timing` |
 | Stream throughput, every output | 1.0 dword per cycle | 1.0 at skew 0, 1 and 255 | bench `test=workload` |
 | Rx to Tx latency | at most 24 cycles | 22 (6 Gb/s, worst slot phase) | bench `test=latency` |
 | Partition utilization | 53% | 51.6% finished, of the core less its SRAMs | Closure pass, `check-utilization` |
 | Channels between partitions | at most 12 um | 10.15 um | Closure pass, `check-utilization` |
 | SLVT share | at most 25% | 0.8% (lane_quad), 0.4% (alavus_xbar), 0.8% of the chip | Closure pass, `check-vt-mix` |
 | Static IR drop | 1.5% per level | 0.23% (lane_quad), 0.85% (alavus_xbar) | Closure pass |
-| Skew across the hierarchy | at most 100 ps | 94.3 ps at SS and 71.6 ps at FF over all 41,002 sinks, SRAM clock pins included | Closure pass, `check-skew` |
+| Skew across the hierarchy | at most 100 ps | 77.1 ps at SS and 56.8 ps at FF over all 41,002 sinks, SRAM clock pins included | Closure pass, top rebuild, `check-skew` |
 | Slew | 320 ps | met at both levels | Closure pass |
 | Routing layers | M6 partition, M7 top | 0 router violations at both levels | Closure pass |
 | DRC, LVS | no class beyond a stock block's | pass at both levels; the deck ran on the windows that sign-off drew (38 of 190 in lane_quad, 236 of 1,176 in alavus_xbar) | Closure pass |
@@ -84,7 +80,8 @@ The test command, which CI runs, is
 
 It takes the partition through global placement and its views, the top
 through synthesis, runs the floorplan and scan check, and runs `signoff` on
-the lock, the sources, the bench and the early checks of both levels.
+the lock, the sources, the bench and the early checks of both levels, and on
+the sources and bench of the ECO revision's patched copy.
 
 Each stage runs on its own. The `eco` stage repairs slew, capacitance and
 fanout by resizing drivers, and hold by delay cells, on the routed database
@@ -111,12 +108,19 @@ hierarchy, Vt mix, utilization and channels) run from
     make -f checks/physical/physical.mk check-physical
     make -f checks/physical/physical.mk check-physical-bad-input
 
-The ECO revision is built from `eco/` (the RTL and bench patches and
-`eco/eco.mk`, which writes the patched sources and their synthesis), its
-constraints in `constraints/alavus_xbar_eco/`, its sign-off configuration
-`signoff/alavus_xbar_eco.toml` and the script `flow/scripts/eco_revision.tcl`
-on the closed base's final database. Its make rules for the physical steps
-and the hand-off are not written yet.
+The ECO revision is built by `eco/eco.mk` from `eco/` (the RTL and bench
+patches), its constraints in `constraints/alavus_xbar_eco/` and the script
+`flow/scripts/eco_revision.tcl`, which edits the closed base's final
+database. The rules build the base first, then the patched sources and their
+synthesis, the physical ECO with its route, the finishing stage, the views and
+the hand-off in `build/handoff/alavus_xbar_eco/`. Its sign-off configuration
+is `signoff/alavus_xbar_eco.toml`:
+
+    make -f eco/eco.mk eco-sources|eco-synth|eco-route|eco-final|eco-views|eco-handoff
+
+`make signoff` runs the ECO's hand-off after the base's, its whole sign-off
+run after the two levels', and the scan flush, reset simulation and physical
+checks on its final netlist too.
 
 `build/` holds every output and can be a link to a scratch disk. A detailed
 route of the partition peaks at 20 GB, so two routers do not run together on
@@ -124,12 +128,16 @@ a 48 GB machine.
 
 ## Open
 
-`signoff/pending` holds the two open items with their causes: flat hold at
-FF across the partition boundary (-4.6 ps on five paths in `func`, -4.2 ps on
-one `scan_in` path in `shift`), and the top's stitch report for chains 16 to
-18, which the scan flush fails although the chains shift through whole. The cell count is above the hand-off
-sheet's estimate of 116,000 placed cells, for the reasons in the
-specification, Sizing. The ECO revision has run only to global route on an
-earlier base (run records, ECO revision trial). Sign-off is the installed
-`signoff` command; the project's own scripts cover only the scan flush, the
-reset simulation and the targets that it does not measure.
+The base's `signoff/pending` holds no row. The ECO revision's first routed
+run on the closed base (`alavus_xbar_eco`, SIGNOFF FAIL, run records, ECO
+revision trial) failed equivalence, RTL equivalence and gate simulation
+because a scan join moved a repair buffer that also drove functional loads,
+and because the receive stage held the inverse of the RTL register; hold at
+SS by 7.6 ps on two receive stage inputs; and slew on ten pins at SS, up to
+393 ps at `phy_b_target_tx_data[123]$_DFF_P_/D`. The script is fixed for the
+first three; the slew misses are open. These stand in `signoff/pending`
+under `alavus_xbar_eco`. The cell count is above the hand-off sheet's
+estimate of 116,000 placed cells, for the reasons in the specification,
+Sizing. Sign-off is the installed `signoff` command; the project's own
+scripts cover only the scan flush, the reset simulation and the targets that
+it does not measure.
