@@ -114,6 +114,14 @@ path that has more than one load, and reads hold by corner with 25 ps at SS
 and 10 ps at FF. At FF, 25 ps would have taken 189 endpoints, over the cell
 limit. The slew misses on extracted wires have no fix in the script yet: the
 repeater passes judge global route wires with a 20% margin. The fixed script
-was started on the same base and had not finished when this record was
-written; its figures are not in this record, and the items stand in the
-pending list.
+then ran on the same base (``make -f eco/eco.mk eco-all``, eight threads,
+7_eco 2,019 s): 1,085 cells added (335 repeaters, 82 hold cells), none moved,
+resized or removed, 0 overflow, 0 route violations. A sign-off run of
+``equiv``, ``rtl``, ``slack`` and ``electrical`` only (``--only``, twelve
+cores) read both equivalence checks clean. Left: hold at one receive input,
+``phy_b_target_rx_data[129]``, -2.2 ps at SS and -6.1 ps at FF behind its
+delay cell, and slew over 320 ps on 11 pins at SS, worst
+``eco_phy_hold_28/A`` at 411 ps, where a port drives its long wire into a
+delay cell. Both need a repair on the revision's extracted wires, which the
+script does not have yet; gate simulation, the other checks and the whole
+run were not rerun. The items stand in the pending list.

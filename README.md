@@ -18,10 +18,9 @@ final netlists: flat timing and skew across the hierarchy, Vt mix,
 utilization, channels, the scan flush of all 20 chains and the reset
 simulations. The RTL is frozen at commit 1348e2a with both outlines. The
 base design is not released yet: `make signoff` has not run from a clean
-checkout on this flow. The ECO revision is not signed off: its first routed
-run on the closed base failed sign-off on equivalence, gate simulation, hold
-at SS and slew, the script is fixed at each cause, and the fixed script has
-not run to the end (run records, ECO revision trial).
+checkout on this flow. The ECO revision is not signed off: its second routed
+run on the closed base passes equivalence but misses hold on one receive
+input and slew on 11 pins (run records, ECO revision trial).
 
 ## Targets
 
@@ -130,13 +129,13 @@ a 48 GB machine.
 
 The base's `signoff/pending` holds no row. The ECO revision's first routed
 run on the closed base (`alavus_xbar_eco`, SIGNOFF FAIL, run records, ECO
-revision trial) failed equivalence, RTL equivalence and gate simulation
-because a scan join moved a repair buffer that also drove functional loads,
-and because the receive stage held the inverse of the RTL register; hold at
-SS by 7.6 ps on two receive stage inputs; and slew on ten pins at SS, up to
-393 ps at `phy_b_target_tx_data[123]$_DFF_P_/D`. The script is fixed for the
-first three; the slew misses are open. These stand in `signoff/pending`
-under `alavus_xbar_eco`. The cell count is above the hand-off sheet's
+revision trial) failed equivalence and gate simulation, because a scan join
+moved a repair buffer that also drove functional loads and the receive stage
+held the inverse of the RTL register, hold at SS and slew. With the script
+fixed, the second routed run's equivalence against the netlist and the RTL
+passes; one receive input misses hold by up to 6.1 ps and 11 pins exceed the
+slew limit (up to 411 ps), for lack of a repair on the revision's extracted
+wires. These stand in `signoff/pending` under `alavus_xbar_eco`. The cell count is above the hand-off sheet's
 estimate of 116,000 placed cells, for the reasons in the specification,
 Sizing. Sign-off is the installed `signoff` command; the project's own
 scripts cover only the scan flush, the reset simulation and the targets that
