@@ -228,7 +228,8 @@ signoff:
 	  "-f checks/checks.mk check-scan-flush check-reset-sim DESIGN=alavus_xbar NETLIST_STAGE=final" \
 	  "-f checks/physical/physical.mk check-physical" \
 	  "-f checks/checks.mk check-scan-flush check-reset-sim $(ECO_CHECK_ARGUMENTS)" \
-	  "-f checks/physical/physical.mk check-physical $(ECO_PHYSICAL_ARGUMENTS)"; do \
+	  "-f checks/physical/physical.mk check-physical $(ECO_PHYSICAL_ARGUMENTS)" \
+	  "-f eco/eco.mk eco-frozen-bad-input"; do \
 	  echo "=== make $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== failed: make $$step"; }; \
 	done; \

@@ -230,10 +230,12 @@ the hand-off sheet and that section.
      - Nothing showed the frozen partitions unchanged, since ``[frozen]``
        compares only the top.
      - serious
-     - The ECO's make step compares ``lane_quad``'s views, abstract and GDS
-       with the base's byte for byte. ``[frozen]`` starts from the closed
-       base top and keeps placement, so the instances keep master and place.
-     - ECO make step; ECO sign-off run, ``[frozen]``
+     - The ECO's make step checks ``lane_quad``'s views, abstract and GDS
+       against the hashes of the files that the base top was built with.
+       ``[frozen]`` starts from the closed base top and keeps placement, so
+       the instances keep master and place.
+     - ECO make step and ``eco-frozen-bad-input``; ECO sign-off run,
+       ``[frozen]``
    * - E10
      - The exceptions table gave each pattern its own reason, and the
        sentence below it spoke of one reason for both.

@@ -345,8 +345,8 @@ The ECO revision delivers the same set of files for the top, made from its
 final database (``build/alavus_xbar_eco/8_final.odb``, with its GDS beside it)
 and with the ECO revision's constraints, which differ from the base's in the
 PHY budgets alone. The partition is not rebuilt. Its abstract, timing views and
-GDS are the base's, and each is compared byte for byte with the base's before
-the ECO runs. The ECO revision's hand-off files are given by its sign-off run.
+GDS are the base's, and before the ECO runs each is checked against the hash
+of the file that the base top was built with. The ECO revision's hand-off files are given by its sign-off run.
 
 SRAM models
 -----------

@@ -1027,9 +1027,12 @@ Frozen partitions
 ~~~~~~~~~~~~~~~~~
 
 The partitions are not rebuilt for the ECO. The ECO reads ``lane_quad``'s
-timing views, LEF abstract and GDS, and its make step compares each of these
-files with the one that the base build made, byte for byte, before the ECO
-script runs. Any difference stops the build. In the top the four partition
+timing views, LEF abstract and GDS from the base build. Before the ECO script
+runs, its make step checks each of these files against the SHA-256 hash that
+the base top's build recorded when it read the file (in its floorplan stamp
+for the views and its finishing stamp for the GDS). A differing or missing
+hash stops the build, and ``eco-frozen-bad-input`` shows the check failing on
+a changed hash. In the top the four partition
 instances are base cells like any other. The ``[frozen]`` table (Sign-off
 exceptions) starts from the closed base top database and keeps ``placement``,
 and ``cells_resized`` must be 0, so the instances keep their masters and

@@ -18,7 +18,7 @@ ECO_VIEWS := $(ECO_BUILD)/views/$(ECO_DESIGN).lef \
   $(foreach corner,slow typical fast,$(ECO_BUILD)/views/$(ECO_DESIGN)_$(corner).lib)
 ECO_HANDOFF := build/handoff/$(ECO_DESIGN)_eco
 
-.PHONY: eco-sources eco-synth eco-route eco-final eco-views eco-handoff eco-all
+.PHONY: eco-sources eco-synth eco-route eco-final eco-views eco-handoff eco-all eco-frozen-check eco-frozen-bad-input
 .DELETE_ON_ERROR:
 
 eco-sources: $(ECO_SRC)/design.json
@@ -71,11 +71,45 @@ $(ECO_BASE)/8_final.odb $(ECO_BASE)/final.spef &: FORCE
 # The base's build also finishes the partition, whose layout the stream reads.
 build/lane_quad/final.gds: $(ECO_BASE)/8_final.odb ;
 
+# FROZEN PARTITION
+# The ECO reads the partition's abstract, timing views and GDS from the base
+# build. Each must be, byte for byte, the file that the base top was built
+# with, whose hash the base's floorplan stamp (views) or finishing stamp (GDS)
+# holds: any difference, or a hash missing there, stops the build before the
+# ECO.
+ECO_FROZEN_FILES := $(ECO_PARTITION_VIEWS) build/lane_quad/final.gds
+define eco_frozen_check
+	@for file in $(ECO_FROZEN_FILES); do \
+	  cat $(1) | grep -q "  $$file$$" || { echo "$(1) hold no hash of $$file"; exit 1; }; \
+	done; \
+	cat $(1) | grep -E "  ($(subst $(space),|,$(ECO_FROZEN_FILES)))$$" | sha256sum -c --quiet \
+	  || { echo "the partition's files differ from those that the base top was built with"; exit 1; }
+endef
+space := $(subst ,, )
+
+# The check must fail on a copy of the stamps with one hash changed.
+eco-frozen-bad-input: $(ECO_BASE)/stamps/floorplan $(ECO_BASE)/stamps/final
+	@mkdir -p $(ECO_BUILD)/bad_input
+	awk '$$2 == "build/lane_quad/final.gds" { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); \
+	  print $$1 "  " $$2; next } { print }' $(ECO_BASE)/stamps/final > $(ECO_BUILD)/bad_input/final
+	cmp -s $(ECO_BASE)/stamps/final $(ECO_BUILD)/bad_input/final && { echo "no hash was changed"; exit 1; } || true
+	@out=$$($(MAKE) --no-print-directory -f eco/eco.mk eco-frozen-check \
+	    ECO_FROZEN_STAMPS="$(ECO_BASE)/stamps/floorplan $(ECO_BUILD)/bad_input/final" 2>&1) \
+	  && { echo "the frozen partition check passed a changed hash"; exit 1; }; \
+	echo "$$out" | grep -q "build/lane_quad/final.gds: FAILED" \
+	  || { echo "the frozen partition check failed for another reason:"; echo "$$out"; exit 1; }; \
+	echo "the frozen partition check failed on the changed hash of build/lane_quad/final.gds, as it must"
+
+ECO_FROZEN_STAMPS ?= $(ECO_BASE)/stamps/floorplan $(ECO_BASE)/stamps/final
+eco-frozen-check:
+	$(call eco_frozen_check,$(ECO_FROZEN_STAMPS))
+
 $(ECO_BUILD)/stamps/eco_route: $(ECO_BASE)/8_final.odb $(ECO_BASE)/final.spef FORCE
+	$(call eco_frozen_check,$(ECO_FROZEN_STAMPS))
 	@$(STAMP) $@ "BASE,PINS,STAGE CELLS,CLOCK LEAVES,GLOBAL ROUTE,REPAIR,CELL COUNT" flow/settings/$(ECO_DESIGN)_eco.tcl \
 	  $(ECO_BASE)/8_final.odb $(ECO_BASE)/final.spef $(ECO_PARTITION_VIEWS) \
 	  $(ECO_SDC_FILES) $(ECO_LOAD) flow/settings/$(ECO_DESIGN)_eco.tcl flow/scripts/eco_revision.tcl \
-	  flow/scripts/supply_check.tcl
+	  flow/scripts/eco_revision_procs.tcl flow/scripts/supply_check.tcl
 
 # One openroad run with the ECO's build folder, constraints and the
 # partition's final views.
@@ -89,8 +123,19 @@ define eco_openroad
 	echo "$(1) $$(($$(date +%s) - start)) s at $(ECO_THREADS) threads" > $(ECO_BUILD)/logs/$(1).runtime
 endef
 
-$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/stamps/eco_route
-	$(call eco_openroad,7_eco,flow/scripts/eco_revision.tcl)
+$(ECO_BUILD)/7_eco_route.odb $(ECO_BUILD)/7_eco_route.spef $(ECO_BUILD)/7_eco_state.tcl &: $(ECO_BUILD)/stamps/eco_route
+	$(call eco_openroad,7_eco_route,flow/scripts/eco_revision.tcl)
+
+# ROUND ON THE EXTRACTED WIRES
+$(ECO_BUILD)/stamps/eco_extracted: $(ECO_BUILD)/7_eco_route.odb $(ECO_BUILD)/7_eco_route.spef \
+  $(ECO_BUILD)/7_eco_state.tcl FORCE
+	@$(STAMP) $@ "BASE,PINS,STAGE CELLS,CLOCK LEAVES,GLOBAL ROUTE,REPAIR,CELL COUNT" flow/settings/$(ECO_DESIGN)_eco.tcl $(ECO_BUILD)/7_eco_route.odb \
+	  $(ECO_BUILD)/7_eco_route.spef $(ECO_BUILD)/7_eco_state.tcl $(ECO_PARTITION_VIEWS) $(ECO_SDC_FILES) $(ECO_LOAD) \
+	  flow/settings/$(ECO_DESIGN)_eco.tcl flow/scripts/eco_revision_extracted.tcl flow/scripts/eco_revision_procs.tcl \
+	  flow/scripts/supply_check.tcl
+
+$(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.spef &: $(ECO_BUILD)/stamps/eco_extracted
+	$(call eco_openroad,7_eco,flow/scripts/eco_revision_extracted.tcl)
 
 # FINISHING
 # The base's final stage: fill, netlist, GDS and parasitics.

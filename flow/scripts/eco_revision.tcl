@@ -12,6 +12,7 @@ set stage_input $revision_base
 set closing 1
 set clock_tree_built 1
 source flow/scripts/load.tcl
+source flow/scripts/eco_revision_procs.tcl
 set reports $build_dir/reports
 set slow_corner [lindex $closing_corners 0]
 set fast_corner [lindex $closing_corners end]
@@ -246,15 +247,6 @@ set_routing_layers -signal $signal_bottom_layer-$revision_route_ceiling \
   -clock $clock_bottom_layer-$revision_route_ceiling
 set_global_routing_layer_adjustment $revision_route_ceiling 1.0
 
-# Each round of edits is routed before the next is timed, since the estimates
-# of an open incremental route stop the repair tools (EST-0104).
-proc route_edits {} {
-  tee -variable log {global_route -end_incremental -congestion_report_file $::reports/eco_congestion.rpt -verbose}
-  if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> ::overflow]} {
-    error "global route printed no congestion table"
-  }
-}
-
 # The first estimate loads every net's guides into the router. Without it
 # the router holds only the nets that it routes again, the estimates give the
 # others no wire, and the mean clock arrival read 312 ps at SS against 499.
@@ -295,9 +287,6 @@ foreach bterm [$block getBTerms] {
 # inverter, which is the receive port cell at the pin and the transmit one
 # beside the flop. A receive valid takes a buffer at the pin instead, since
 # the NAND2 that clears it at the flop's D inverts.
-proc escaped {name} {
-  string map {[ \\[ ] \\]} $name
-}
 proc new_cell {master name} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} {
@@ -305,13 +294,6 @@ proc new_cell {master name} {
   }
   dict set ::new_cells [$inst getName] $inst
   return $inst
-}
-proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  if {$net eq "NULL"} {
-    error "net $name already exists"
-  }
-  return $net
 }
 
 # Reset tree
@@ -390,17 +372,6 @@ foreach entry $stage {
 }
 
 # LEAVES
-proc join_region {inst} {
-  lassign [$inst getLocation] x y
-  foreach region [[ord::get_db_block] getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        return
-      }
-    }
-  }
-}
 set leaf_paths [dict create]
 set placed_cells {}
 set index 0
@@ -463,10 +434,6 @@ set stage_cells $placed_cells
 set south_half [odb::dbBlockage_create $block [$quad_box xMin] $band_bottom [$quad_box xMax] $band_middle]
 detailed_placement
 
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 # Leaf rules and masters
 proc check_stage_places {} {
   global stage_cells leaves reach band_middle quad_box dbu revision_rx_flop revision_tx_flop
@@ -653,159 +620,6 @@ read_constraints
 # slew at a port.
 set_max_transition $revision_slew_limit [current_design]
 set stage_flops [lmap cells $stage_cells {dict get $cells flop}]
-proc eco_nets {} {
-  set nets [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {![dict exists $::base_loads $name]
-        || [dict get $::base_loads $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-      dict set nets $name $net
-    }
-  }
-  return $nets
-}
-proc electrical_violators {limit} {
-  set_max_transition $limit [current_design]
-  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
-  set_max_transition $::revision_slew_limit [current_design]
-  set nets [dict create]
-  set block [ord::get_db_block]
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
-    set port [$block findBTerm $name]
-    if {$port ne "NULL"} {
-      set net [$port getNet]
-    } else {
-      set slash [string last / $name]
-      set inst [$block findInst [escaped [string range $name 0 [expr {$slash - 1}]]]]
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-    }
-    dict set nets [$net getName] $net
-  }
-  return $nets
-}
-
-# Names for the count
-# A cell that the repair leaves over the quad, where no row is near, goes to
-# the quad's nearest edge first.
-proc adopt_new_cells {kind} {
-  global quad_box row_step
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::base_cells [$inst getName]] || [dict exists $::new_cells [$inst getName]]} {
-      continue
-    }
-    $inst rename ${::revision_prefix}_${kind}_[incr ::adopted($kind)]
-    dict set ::new_cells [$inst getName] $inst
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    if {$x + $width > [$quad_box xMin] && $x < [$quad_box xMax] && $y + $row_step > [$quad_box yMin]
-        && $y < [$quad_box yMax]} {
-      set edges [list \
-        [list [expr {$x + $width - [$quad_box xMin]}] [expr {[$quad_box xMin] - $width}] $y] \
-        [list [expr {[$quad_box xMax] - $x}] [$quad_box xMax] $y] \
-        [list [expr {$y + $row_step - [$quad_box yMin]}] $x [expr {[$quad_box yMin] - $row_step}]] \
-        [list [expr {[$quad_box yMax] - $y}] $x [$quad_box yMax]]]
-      $inst setLocation {*}[lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
-    }
-    join_region $inst
-    incr count
-  }
-  return $count
-}
-
-# Halfway along an L, off the quad
-proc halfway {from_x from_y to_x to_y} {
-  global quad_box
-  set half [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / 2}]
-  set points {}
-  foreach {first_x first_y second_x second_y} [list $from_x $from_y $to_x $to_y $from_y $from_x $to_y $to_x] {
-    if {abs($second_x - $first_x) >= $half} {
-      set point [list [expr {$first_x + ($second_x > $first_x ? $half : -$half)}] $first_y]
-    } else {
-      set point [list $second_x [expr {$first_y + ($second_y > $first_y ? 1 : -1) * ($half - abs($second_x - $first_x))}]]
-    }
-    lappend points [expr {[llength $points] == 0 ? $point : [lreverse $point]}]
-  }
-  foreach point $points {
-    lassign $point x y
-    if {$x < [$quad_box xMin] || $x > [$quad_box xMax] || $y < [$quad_box yMin] || $y > [$quad_box yMax]} {
-      return $point
-    }
-  }
-  return [lindex $points 0]
-}
-
-# Split of a net still over the limit
-# A port's repeater is made by hand, so that the port keeps its net.
-proc split_net {name net} {
-  global base_loads moved_ports dbu revision_repeater revision_prefix
-  set from ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set from [center [$iterm getInst]]
-    } elseif {![dict exists $base_loads $name] || [lsearch -exact [dict get $base_loads $name] [$iterm getName]] < 0} {
-      lappend loads $iterm
-    }
-  }
-  set ports [lmap bterm [$net getBTerms] {expr {[$bterm getName] in $moved_ports ? $bterm : [continue]}}]
-  # A moved input drives its receive flop: the repeater stands halfway from
-  # the pin and takes the loads, and the port keeps its net.
-  if {[llength $ports] > 0 && $from eq ""} {
-    set pin [center [lindex [[lindex $ports 0] getBPins] 0]]
-    lassign [halfway {*}$pin {*}[center [[lindex [$net getITerms] 0] getInst]]] x y
-    set repeater [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $revision_repeater] \
-      ${revision_prefix}_split_[incr ::port_splits]]
-    set driven [new_net ${revision_prefix}_split_net_$::port_splits]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $driven
-    }
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $driven
-    set core [[ord::get_db_block] getCoreArea]
-    $repeater setLocation [expr {min($x, [$core xMax] - [[$repeater getMaster] getWidth])}] $y
-    $repeater setPlacementStatus PLACED
-    return
-  }
-  if {[llength $ports] > 0} {
-    lassign [halfway {*}$from {*}[center [lindex [[lindex $ports 0] getBPins] 0]]] x y
-    set repeater [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $revision_repeater] \
-      ${revision_prefix}_split_[incr ::port_splits]]
-    set driven [new_net ${revision_prefix}_split_net_$::port_splits]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $driven
-    }
-    [$repeater findITerm A] connect $driven
-    [$repeater findITerm Y] connect $net
-    set core [[ord::get_db_block] getCoreArea]
-    $repeater setLocation [expr {min($x, [$core xMax] - [[$repeater getMaster] getWidth])}] $y
-    $repeater setPlacementStatus PLACED
-    return
-  }
-  set to {0 0}
-  foreach iterm $loads {
-    lassign [center [$iterm getInst]] x y
-    set to [list [expr {[lindex $to 0] + $x / [llength $loads]}] [expr {[lindex $to 1] + $y / [llength $loads]}]]
-  }
-  if {[dict exists $base_loads $name]} {
-    set location [lmap value $to {expr {$value / double($dbu)}}]
-    set pins {}
-    foreach iterm $loads {
-      lappend pins {*}[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-    set target [list -load_pins $pins]
-  } else {
-    set location [lmap value [halfway {*}$from {*}$to] {expr {$value / double($dbu)}}]
-    set target [list -net [get_nets $name]]
-  }
-  insert_buffer -buffer_cell [lindex [get_lib_cells */$revision_repeater] 0] {*}$target -location $location \
-    -buffer_name ${revision_prefix}_split -net_name ${revision_prefix}_split_net
-}
 
 # Repair passes
 # The repair runs once, on placement estimates at the plan's M5 wires: on
@@ -873,25 +687,6 @@ foreach flop $stage_flops {
 }
 foreach port $moved_ports {
   dict set stage_names $port 1
-}
-proc on_stage {pin} {
-  set name [get_full_name $pin]
-  expr {[dict exists $::stage_names $name] || [dict exists $::stage_names [file dirname $name]]}
-}
-# Each corner is read with its own margin, and an endpoint below either is
-# listed once.
-proc stage_hold_pins {} {
-  set pins [dict create]
-  dict for {corner margin} $::revision_hold_margins {
-    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 \
-        -endpoint_path_count 1] {
-      set pin [get_property $end endpoint]
-      if {[on_stage [get_property $end startpoint]] || [on_stage $pin]} {
-        dict set pins [get_full_name $pin] $pin
-      }
-    }
-  }
-  return [dict values $pins]
 }
 
 # Delay cells ahead of the ECO's endpoints
@@ -977,73 +772,6 @@ foreach inst [$block getInsts] {
 }
 
 # REPORTS
-proc path_slack {delay scene args} {
-  set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 {*}$args] {
-    get_property $path slack
-  }]
-  expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}
-}
-proc write_timing {file} {
-  global side slow_corner fast_corner revision_quad stage_cells revision_clock
-  set flops [dict create rx {} tx {}]
-  foreach cells $stage_cells {
-    dict lappend flops [dict get $cells direction] [dict get $cells flop]
-  }
-  set rx_flops {}
-  foreach flop [dict get $flops rx] {
-    lappend rx_flops {*}[get_cells [$flop getName]]
-  }
-  set tx_flops {}
-  foreach flop [dict get $flops tx] {
-    lappend tx_flops {*}[get_cells [$flop getName]]
-  }
-
-  # Slack by group
-  set groups [list \
-    "phy_${side}_* port to receive stage" [list -from [get_ports phy_${side}_rx_*]] \
-    "receive stage to $revision_quad" [list -from $rx_flops -to [get_pins $revision_quad/phy_rx_*]] \
-    "$revision_quad to transmit stage" [list -through [get_pins $revision_quad/phy_tx_*] -to $tx_flops] \
-    "transmit stage to phy_${side}_* port" [list -to [get_ports phy_${side}_tx_*]]]
-  foreach other {a_host b_host a_target b_target} {
-    if {$other ne $side} {
-      lappend groups "phy_${other}_* receive" [list -from [get_ports phy_${other}_rx_*]] \
-        "phy_${other}_* transmit" [list -to [get_ports phy_${other}_tx_*]]
-    }
-  }
-  set report [open $file w]
-  puts $report [format "%-44s %12s %12s" "paths" "setup SS" "hold FF"]
-  foreach {name arguments} $groups {
-    puts $report [format "%-44s %9s ps %9s ps" $name [path_slack max $slow_corner {*}$arguments] \
-      [path_slack min $fast_corner {*}$arguments]]
-  }
-  puts $report [format "%-44s %9.1f ps %9.1f ps" "whole design" [worst_slack -max] [worst_slack -min]]
-
-  # Stage flops against the mean
-  lassign [::clock_arrival::measure $revision_clock] name pins means
-  puts $report ""
-  puts $report [format "mean %s arrival  %.1f ps at SS, %.1f ps at FF" $name \
-    [expr {[dict get $means $slow_corner] * 1e12}] [expr {[dict get $means $fast_corner] * 1e12}]]
-  dict for {direction direction_flops} $flops {
-    set offsets {}
-    foreach flop $direction_flops {
-      set arrival [dict get $pins [get_pins [$flop getName]/CLK]]
-      foreach corner [list $slow_corner $fast_corner] {
-        dict lappend offsets $corner [expr {([dict get $arrival $corner] - [dict get $means $corner]) * 1e12}]
-      }
-    }
-    puts $report [format "%s stage flops from the mean  %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" $direction \
-      [tcl::mathfunc::min {*}[dict get $offsets $slow_corner]] [tcl::mathfunc::max {*}[dict get $offsets $slow_corner]] \
-      [tcl::mathfunc::min {*}[dict get $offsets $fast_corner]] [tcl::mathfunc::max {*}[dict get $offsets $fast_corner]]]
-  }
-
-  # Electrical violators
-  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  puts $report ""
-  puts $report "electrical violators  [regexp -all -line {\(VIOLATED\)} $text]"
-  puts $report $text
-  close $report
-}
-
 estimate_parasitics -global_routing
 read_constraints
 write_timing $reports/eco_global_route_timing.rpt
@@ -1158,16 +886,39 @@ if {![design_is_routed]} {
 global_connect
 source flow/scripts/supply_check.tcl
 
-write_db $build_dir/7_eco.odb
+write_db $build_dir/7_eco_route.odb
 
 # EXTRACTED TIMING
 # Extraction rewrites the routed wires, so it comes after the database is
 # written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/7_eco.spef
+write_spef $build_dir/7_eco_route.spef
 foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/7_eco.spef
+  read_spef -corner $corner $build_dir/7_eco_route.spef
 }
 read_constraints
-write_timing $reports/eco_route_timing.rpt
+write_timing $reports/eco_first_route_timing.rpt
+
+# STATE FOR THE EXTRACTED ROUND
+# The round on the extracted wires (eco_revision_extracted.tcl) runs in a
+# session of its own on the routed database, and reads from here what this
+# script knows of the base and the stage.
+set eco [eco_nets]
+set state [open $build_dir/7_eco_state.tcl w]
+puts $state "# Written by flow/scripts/eco_revision.tcl for flow/scripts/eco_revision_extracted.tcl."
+puts $state [list set base_cells $base_cells]
+puts $state [list set eco_base_loads [dict filter $base_loads script {name loads} {dict exists $eco $name}]]
+puts $state [list set eco_net_names [dict keys $eco]]
+puts $state [list set new_cell_names [dict keys $new_cells]]
+puts $state [list set stage_flop_names [lmap cells $stage_cells {
+  list [dict get $cells direction] [[dict get $cells flop] getName]
+}]]
+puts $state [list set moved_ports $moved_ports]
+puts $state [list set side $side]
+puts $state [list set cell_count $cell_count]
+puts $state [list set cell_limit $cell_limit]
+puts $state [list set added_kinds $added_kinds]
+puts $state [list array set adopted [array get adopted]]
+puts $state [list set port_splits $port_splits]
+close $state

@@ -35,15 +35,19 @@ set revision_slew_margin 20           ;# percent, as the top's placement and glo
 set revision_repair_layer M5          ;# wire of the repair's estimates, as the plan's trials
 set revision_repeater BUFx4_ASAP7_75t_L     ;# halfway along a wire still over the limit
 set revision_repair_passes 4
-# The stage's paths are all in clk_core. No ECO stage follows to repair what
-# is left. On the first routed revision two receive stage inputs read hold at
-# -6.7 and -4.2 ps at SS on extracted wires (a port inverter driving 22 fF at
-# 168 ps of slew into the flop, whose hold time grows with it), where global
-# route had them above the 10 ps margin; at FF the worst read +7.3 ps. SS gets
-# its own margin; a delay cell beside the flop also gives its D pin a short
-# wire. At FF, 25 ps would take 189 endpoints, over the cell limit.
+# The stage's paths are all in clk_core. On the first routed revision two
+# receive stage inputs read hold at -6.7 and -4.2 ps at SS on extracted wires
+# (a port inverter driving 22 fF at 168 ps of slew into the flop, whose hold
+# time grows with it), where global route had them above the 10 ps margin; at
+# FF the worst read +7.3 ps. SS gets its own margin; a delay cell beside the
+# flop also gives its D pin a short wire. At FF, 25 ps would take 189
+# endpoints, over the cell limit.
 set revision_hold_margins {slow 25 fast 10}   ;# ps by corner, on global route wires
 set revision_hold_passes 6
+# The round on the extracted wires repairs what is left. On the second
+# routed run, sign-off read the worst stage hold 0.8 ps (SS) and 0.9 ps (FF)
+# above the flow's own extracted timing.
+set revision_extracted_hold_margins {slow 5 fast 5}   ;# ps by corner, on extracted wires
 
 # CELL COUNT
 set revision_cell_share 0.05          ;# of the base's cells, added or moved

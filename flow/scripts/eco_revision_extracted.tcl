@@ -1,0 +1,262 @@
+# ECO REVISION, ROUND ON THE EXTRACTED WIRES
+# Reads the revision's routed database (7_eco_route.odb), its extracted
+# parasitics and the state that eco_revision.tcl wrote, and writes 7_eco.odb.
+#
+# Global route wires read the revision's long wires low. On the second routed
+# run a receive port's 214 um wire, 183 um of it on M4, read 411 ps of slew
+# extracted where global route had it under the repair limit of 256 ps, and a
+# receive input read -7.0 ps of hold at FF where global route had it above
+# its 10 ps margin. So one round on the extracted wires splits each ECO net
+# over the ECO stage's slew limit, puts a delay cell ahead of each stage
+# endpoint below the extracted hold margin, and routes the top again.
+# Sign-off read the base ECO stage's extracted slews to 0.1 ps.
+source flow/settings/alavus_xbar_eco.tcl
+set stage_input $::env(BUILD)/7_eco_route.odb
+set closing 1
+set clock_tree_built 1
+source flow/scripts/load.tcl
+source flow/scripts/eco_revision_procs.tcl
+set reports $build_dir/reports
+set slow_corner [lindex $closing_corners 0]
+set fast_corner [lindex $closing_corners end]
+set report_file $reports/eco_extracted.rpt
+close [open $report_file w]
+
+# STATE
+source $build_dir/7_eco_state.tcl
+set new_cells [dict create]
+foreach name $new_cell_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the state names a new cell $name that the routed database does not hold"
+  }
+  dict set new_cells $name $inst
+}
+set stage_cells [lmap entry $stage_flop_names {
+  lassign $entry direction name
+  dict create direction $direction flop [$block findInst $name]
+}]
+set stage_flops [lmap cells $stage_cells {dict get $cells flop}]
+# Nets that the revision has not touched read their loads as the base's, and
+# the ECO's own nets keep the base's loads where the base had the net.
+set eco_names [dict create]
+foreach name $eco_net_names {
+  dict set eco_names $name 1
+}
+set base_loads [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $eco_names $name]} {
+    dict set base_loads $name [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  } elseif {[dict exists $eco_base_loads $name]} {
+    dict set base_loads $name [dict get $eco_base_loads $name]
+  }
+}
+if {[dict size [eco_nets]] != [llength $eco_net_names]} {
+  error "the routed database has [dict size [eco_nets]] ECO nets, and the state [llength $eco_net_names]"
+}
+set stage_names [dict create]
+foreach flop $stage_flops {
+  dict set stage_names [get_full_name [get_cells [$flop getName]]] 1
+}
+foreach port $moved_ports {
+  dict set stage_names $port 1
+}
+set quad [$block findInst $revision_quad]
+set quad_box [$quad getBBox]
+set row_step [expr {round($row_height * $dbu)}]
+set die [$block getDieArea]
+set neck_bottom [expr {[$die yMax] - round($keep_out * $dbu)}]
+set kind_names {port "port cells" reset "reset gates" repeater repeaters hold "hold cells"}
+set hold_master [lindex [get_lib_cells */$eco_hold_cell] 0]
+
+# EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+foreach corner $timing_corners {
+  read_spef -corner $corner $build_dir/7_eco_route.spef
+}
+# The port budgets count from the mean clock arrival on these wires.
+read_constraints
+set eco [eco_nets]
+set extracted_nets [dict filter [electrical_violators $eco_slew_limit] script {name net} {dict exists $eco $name}]
+unset_case_analysis [get_ports scan_en]
+set extracted_hold [stage_hold_pins $revision_extracted_hold_margins]
+set_case_analysis 0 [get_ports scan_en]
+set report [open $report_file a]
+puts $report [format "extracted: ECO nets over %3d ps           %6d" $eco_slew_limit [dict size $extracted_nets]]
+dict for {name net} $extracted_nets {
+  puts $report "  $name"
+}
+puts $report [format "extracted: stage endpoints below margin   %6d" [llength $extracted_hold]]
+foreach pin $extracted_hold {
+  puts $report "  [get_full_name $pin]"
+}
+close $report
+if {[dict size $extracted_nets] == 0 && [llength $extracted_hold] == 0} {
+  set report [open $report_file a]
+  puts $report "extracted: nothing to repair; the first route stands"
+  close $report
+  # The copies get the present date, so that make does not run the round
+  # again.
+  file copy -force $stage_input $build_dir/7_eco.odb
+  file copy -force $build_dir/7_eco_route.spef $build_dir/7_eco.spef
+  file mtime $build_dir/7_eco.odb [clock seconds]
+  exit
+}
+
+# EDITS
+# Every placed cell, the revision's first cells too, stays where it is. The
+# edits are made on placement estimates. insert_buffer stops (EST-0104) on
+# estimates left stale by direct edits, so the nets that it splits and the
+# delay cells come first, and the ports' repeaters, which are made by hand,
+# last.
+set held_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    dict set held_cells [$inst getName] [list $inst [$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
+# A first legalization with every cell locked moves nothing and sets up the
+# placer, which insert_buffer calls for its own cells.
+detailed_placement
+estimate_parasitics -placement
+set port_nets [dict filter $extracted_nets script {name net} {expr {[llength [$net getBTerms]] > 0}}]
+dict for {name net} [dict remove $extracted_nets {*}[dict keys $port_nets]] {
+  split_net $name $net
+}
+set extracted_repeaters [adopt_new_cells repeater]
+set extracted_skipped 0
+foreach pin $extracted_hold {
+  if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_margin + $eco_cell_delay} {
+    incr extracted_skipped
+    continue
+  }
+  insert_buffer -buffer_cell $hold_master -load_pins $pin -buffer_name ${revision_prefix}_delay \
+    -net_name ${revision_prefix}_delay_net
+}
+set extracted_delays [adopt_new_cells hold]
+dict for {name net} $port_nets {
+  split_net $name $net
+}
+incr extracted_repeaters [adopt_new_cells repeater]
+detailed_placement
+dict for {name entry} $held_cells {
+  lassign $entry inst location master
+  if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
+    error "$name moved or changed its master in the extracted round"
+  }
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+dict for {name inst} $new_cells {
+  set box [$inst getBBox]
+  if {[$box xMin] >= [$quad_box xMax] && [$box yMax] > $neck_bottom} {
+    error "$name stands in the neck between $revision_quad and the keep-out"
+  }
+}
+global_connect
+set cells_on_rows 1
+source flow/scripts/supply_check.tcl
+
+# CELL COUNT
+set added [dict size $new_cells]
+foreach kind {repeater hold} {
+  set count 0
+  dict for {name inst} $new_cells {
+    if {[string match ${revision_prefix}_${kind}_* $name]} {
+      incr count
+    }
+  }
+  dict set added_kinds [dict get $kind_names $kind] $count
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
+    error "[$inst getName] was added outside the ECO's count"
+  }
+}
+set report [open $report_file a]
+puts $report [format "extracted: repeaters added                %6d" $extracted_repeaters]
+puts $report [format "extracted: delay cells added              %6d" $extracted_delays]
+puts $report [format "extracted: endpoints left for setup slack %6d" $extracted_skipped]
+puts $report [format "cells added after the extracted round     %6d" $added]
+dict for {kind count} $added_kinds {
+  puts $report [format "  %-39s %6d" $kind $count]
+}
+close $report
+if {$added > $cell_limit} {
+  error "the ECO adds $added cells after the extracted round, over the limit of $cell_limit"
+}
+
+# ROUTE
+# The routed database holds guides for the base's nets only, so the whole top
+# is routed globally again, with the empty layer above M7 as in the first
+# route, and then in detail up to M7.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_bottom_layer-$revision_route_ceiling \
+  -clock $clock_bottom_layer-$revision_route_ceiling
+set_global_routing_layer_adjustment $revision_route_ceiling 1.0
+tee -variable log {global_route -congestion_report_file $reports/eco_congestion.rpt -verbose}
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+  error "global route printed no congestion table"
+}
+set report [open $report_file a]
+puts $report [format "extracted: global route overflow          %6d" $overflow]
+close $report
+if {$overflow > 0} {
+  error "global route after the extracted round leaves an overflow of $overflow; $reports/eco_congestion.rpt shows where"
+}
+set_routing_layers -signal $signal_bottom_layer-$top_routing_layer \
+  -clock $clock_bottom_layer-$top_routing_layer
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set violations 0
+if {[file exists $reports/eco_route_drc.rpt]} {
+  set drc [open $reports/eco_route_drc.rpt]
+  set violations [regexp -all {violation type:} [read $drc]]
+  close $drc
+}
+set report [open $report_file a]
+puts $report [format "extracted: detailed route violations      %6d" $violations]
+close $report
+if {$violations > 0} {
+  error "the second ECO route leaves $violations violations; $reports/eco_route_drc.rpt lists them"
+}
+if {![design_is_routed]} {
+  error "the second ECO route leaves nets unrouted"
+}
+global_connect
+source flow/scripts/supply_check.tcl
+write_db $build_dir/7_eco.odb
+
+# EXTRACTED TIMING OF THE SECOND ROUTE
+# Extraction rewrites the routed wires, so it comes after the database is
+# written.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/7_eco.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build_dir/7_eco.spef
+}
+read_constraints
+write_timing $reports/eco_route_timing.rpt
+set eco [eco_nets]
+set over_after [dict filter [electrical_violators $revision_slew_limit] script {name net} {dict exists $eco $name}]
+unset_case_analysis [get_ports scan_en]
+set hold_after [stage_hold_pins {slow 0 fast 0}]
+set_case_analysis 0 [get_ports scan_en]
+set report [open $report_file a]
+puts $report [format "second route: ECO nets over %3d ps        %6d" $revision_slew_limit [dict size $over_after]]
+dict for {name net} $over_after {
+  puts $report "  $name"
+}
+puts $report [format "second route: stage endpoints below 0 ps  %6d" [llength $hold_after]]
+foreach pin $hold_after {
+  puts $report "  [get_full_name $pin]"
+}
+close $report
