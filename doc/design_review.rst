@@ -160,7 +160,10 @@ the hand-off sheet and that section.
        ``logic_reset_n``, which changes at the same edges as the lanes' own
        reset (``quad_reset_n[3]`` rises two edges earlier). Each clear is a
        NAND2 at the flop's D with a buffer as the port cell, four gates in
-       the count. Data flops keep no reset.
+       the count. Data flops keep no reset. The first routed revision showed
+       that the register comparison needs each flop to hold its RTL
+       register's value, and the clear is now an AND2 with an inverter after
+       QN (the specification, Pipeline stage).
      - bench ``test=rx_stage_reset``, to be added with the patch and run on
        the patched RTL
    * - E2

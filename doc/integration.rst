@@ -130,8 +130,18 @@ through all 20 chains, and the flat shift timing read +8,702.9 ps of setup and
 
 The ECO revision stitches each of its 332 stage flops into the top's
 ``clk_core`` chain of its clock leaf, after that leaf's last flop. The
-partitions' chains, the scan ports and their budgets stay as in the base, and
-the ECO revision's chain lengths are given by its sign-off run.
+partitions' chains, the scan ports and their budgets stay as in the base. The
+ECO script's report gives the top's chains as below (run records, ECO revision
+trial, third routed run):
+
+========  ============  ==========  ===============
+Chain     Clock         Base        ECO revision
+========  ============  ==========  ===============
+16        ``clk_core``  804         804
+17        ``clk_core``  804         836
+18        ``clk_core``  804         1,104
+19        ``clk_axi``   96          96
+========  ============  ==========  ===============
 
 Port budgets
 ------------

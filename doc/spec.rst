@@ -876,13 +876,17 @@ earlier and would let the dwords of edges 2 and 3 through. The data flops need
 no reset, because a lane ignores data while its valid is low.
 
 The stage is 332 flops. The kit's scan flops have an inverting output only and
-no reset input. Each bit therefore also gets an inverter (INVx4 or larger),
-which the ECO places as the port's own cell (Routes). The four receive valid
-bits differ. Their clear is a NAND2 of the valid and ``logic_reset_n`` at the
-flop's D, beside the flop, and since the NAND2 inverts, their port cell is a
-buffer of the same drive. The four NAND2 gates are counted under Cell count.
-Receive flops are SDFHx3, since they drive the partition side, and transmit
-flops SDFHx1.
+no reset input. Each bit therefore also gets an INVx4 beside its flop, which
+turns QN back into the register's value: on the receive side between the flop
+and the partition pin, on the transmit side between the flop and the port.
+Each flop thus holds the value of its RTL register, which the register
+comparison of sign-off needs. A receive flop's D takes the port's wire. The
+four receive valid bits differ: their clear is an AND2 of the valid and
+``logic_reset_n`` at the flop's D, beside the flop. The four AND2 gates are
+counted under Cell count. Sign-off wants a buffer at each port that switches,
+so a moved input whose net meets neither a repeater nor a delay cell of the
+repairs gets a repeater halfway from its pin. Receive flops are SDFHx3, since
+they drive the partition side, and transmit flops SDFHx1.
 
 The bench test ``test=rx_stage_reset`` will be added with the patch and run on
 the patched RTL. It drives the same symbols into ``a_target`` and ``b_target``,
@@ -1003,7 +1007,7 @@ Cells                           Trial A   Trial B
 ==============================  ========  ========
 stage flops                     332       332
 port cells                      332       332
-reset gates (NAND2)             4         4
+reset gates                     4         4
 repeaters                       87        272
 hold cells (HB1xp67)            130       56
 total                           885       996
@@ -1022,6 +1026,30 @@ their four are added by count. With the kit's average wire resistance and a
 The routed base supports the lower figures, since its longest nets (190 to
 352 um) are driven by one BUFx2 to BUFx5 or INVx2 and reach 191 to 308 ps at SS
 (measured). The ECO run measures the final count.
+
+Repair on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's repeater and hold passes judge global route wires, which read
+its long wires low. On the second routed run (run records, ECO revision
+trial) a receive port's 214 um wire, 183 um of it on M4, read 411 ps of slew
+at SS when extracted, where global route had it under the passes' limit of
+256 ps. A receive input read -7.0 ps of hold at FF where global route had it
+above the 10 ps margin. The ECO therefore has a second stage, which runs on
+the routed revision in a session of its own:
+
+- It extracts the routed revision and reads each corner's parasitics.
+- It splits each ECO net whose slew or load exceeds the ECO stage's 288 ps
+  limit with a BUFx4 repeater halfway along the net. A transmit wire runs from
+  its base port buffer in the north gap to a stage flop below the partition,
+  and both halfway points of its L lie over the partition. Its repeater stands
+  one row outside the partition's nearest edge, in the east strip.
+- It puts one delay cell ahead of each stage endpoint below 5 ps of hold at
+  SS or FF.
+- It legalizes only the new cells, routes the whole top again globally and in
+  detail, and extracts it again.
+
+The round adds its cells to the same count, and the limit holds after it.
 
 Frozen partitions
 ~~~~~~~~~~~~~~~~~

@@ -125,3 +125,59 @@ delay cell, and slew over 320 ps on 11 pins at SS, worst
 delay cell. Both need a repair on the revision's extracted wires, which the
 script does not have yet; gate simulation, the other checks and the whole
 run were not rerun. The items stand in the pending list.
+
+Third routed run: the round on the extracted wires
+--------------------------------------------------
+
+The script at 01fb925 adds a second stage, which runs on the routed revision
+in a session of its own (``flow/scripts/eco_revision_extracted.tcl``, the
+specification, Repair on extracted wires). ``make -f eco/eco.mk eco-all`` ran
+both stages on the closed base at seven threads, beside the clean-checkout
+build of the partition at eight. The first stage (2,170 s) gave the same
+figures as the second routed run: 1,085 cells added, and on its extracted
+wires hold at -7.0 ps (FF) on ``phy_b_target_rx_data[129]`` and setup at
++14.4 ps. The round (2,615 s, 38 min of it in the detailed route) found 26
+ECO nets over 288 ps and that one endpoint below its 5 ps margin, added 26
+repeaters and one delay cell (1,112 cells of 1,167), routed globally with no
+overflow and in detail with 0 violations (runs/reports, ECO third route
+round). On its own extracted wires no stage endpoint missed hold, and the
+worst paths read::
+
+  paths                                            setup SS      hold FF
+  phy_b_target_* port to receive stage             100.2 ps      14.4 ps
+  receive stage to u_quad_b_target                 391.3 ps      89.7 ps
+  u_quad_b_target to transmit stage                540.3 ps      28.2 ps
+  transmit stage to phy_b_target_* port            103.6 ps      74.3 ps
+  whole design                                      21.8 ps      12.2 ps
+
+but 13 other ECO nets were now over 320 ps. The whole sign-off run on this
+build (``--record``, eight cores, 31 min; runs/reports, ECO third route
+signoff) ended in SIGNOFF FAIL with 27 checks passed. ``gatesim``, ``slack``
+and ``record`` failed only because their pending rows had nothing left under
+them: gate simulation and every slack item passed, and the figures went to
+runs/signoff.csv (setup +21.8 ps, hold +12.2 ps, 173.7 mW, 1,112 cells added
+or moved, Rx-to-Tx latency 24 cycles on the bench, throughput 1.0).
+``electrical`` stayed open on two items:
+
+- Slew over 320 ps on 11 pins at SS, worst ``eco_phy_hold_23/A`` at 458 ps
+  (6 pins at TT, 5 at FF). The wires of these nets, read from the routed
+  database, run 80 to 120 um on M2 and M3: ``b_target_tx_data[4]`` takes
+  121 um of M3 down the channel between ``u_quad_a_target`` and
+  ``u_quad_b_target``, and ``phy_b_target_rx_data[81]`` 97 um of M2 and 81 um
+  of M3 through the east strip and the band. The routed database keeps
+  guides only for the base's nets, so the round routes the whole top
+  globally anew, and wires that it did not touch land on other layers than
+  in the first route. The round therefore does not converge on its own.
+- ``port_buffers``: ``phy_b_target_rx_valid[2]`` meets its reset gate with no
+  buffer between, since no repair split its net. The second routed run's
+  partial sign-off run had already shown this item (runs/reports, ECO second
+  route partial), and its record above did not list it.
+
+The script now routes the revision with M2 and M3 at an adjustment of 0.9 in
+both stages, in place of the base's 0.5 and 0.4. On the second routed run's
+database a trial global route of the round with these adjustments cut the
+ECO nets with more than 60 um of M2 or M3 guides from 329 to 44, with no
+overflow; 0.8 and 0.7 left 146, and global route's ``-resistance_aware``
+option left 328. And a pass after hold repair puts a repeater halfway from
+the pin on each moved input whose net meets a cell other than a buffer or a
+delay cell. Neither fix has been through a routed run with sign-off yet.

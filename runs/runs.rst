@@ -173,6 +173,16 @@ FF.
      - 0
      - 24,443
      - 112,700 die
+   * - `ECO revision trial`_, third route with the round on extracted wires
+     - alavus_xbar_eco
+     - GDS, whole sign-off (FAIL: slew on 11 pins, one port buffer)
+     - +21.8
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 24,462
+     - 112,700 die
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst

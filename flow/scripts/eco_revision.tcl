@@ -235,7 +235,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $revision_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -714,6 +714,33 @@ for {set pass 0} {$pass < $revision_hold_passes} {incr pass} {
     break
   }
 }
+
+# PORT BUFFERS
+# Sign-off wants a buffer at each port that switches. On the third routed run
+# the port rx_valid[2] met its reset gate directly, since no repair had split
+# its net. A moved input whose net still meets a cell other than a buffer or
+# a delay cell gets a repeater halfway from its pin, as a split does.
+proc buffers_only {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set port_buffers 0
+global_route -start_incremental
+foreach port $moved_ports {
+  set bterm [$block findBTerm $port]
+  if {[$bterm getIoType] eq "INPUT" && ![buffers_only [$bterm getNet]]} {
+    split_net [[$bterm getNet] getName] [$bterm getNet]
+    incr port_buffers
+  }
+}
+adopt_new_cells repeater
+detailed_placement
+route_edits
 estimate_parasitics -global_routing
 set hold_left [llength [stage_hold_pins]]
 set_case_analysis 0 [get_ports scan_en]
@@ -797,6 +824,7 @@ foreach name $over_margin {
 }
 puts $report [format "ECO nets over the slew or load limit      %6d" [llength $over_limit]]
 puts $report [format "hold endpoints left for setup slack       %6d" [dict size $skipped]]
+puts $report [format "port buffers added                        %6d" $port_buffers]
 puts $report [format "ECO endpoints below the hold margin       %6d" $hold_left]
 puts $report [format "global route overflow                     %6d" $overflow]
 dict for {chain_index chain} $chains {

@@ -18,9 +18,10 @@ final netlists: flat timing and skew across the hierarchy, Vt mix,
 utilization, channels, the scan flush of all 20 chains and the reset
 simulations. The RTL is frozen at commit 1348e2a with both outlines. The
 base design is not released yet: `make signoff` has not run from a clean
-checkout on this flow. The ECO revision is not signed off: its second routed
-run on the closed base passes equivalence but misses hold on one receive
-input and slew on 11 pins (run records, ECO revision trial).
+checkout on this flow. The ECO revision is not signed off: on its third
+routed run every check but `electrical` passes, which is open on slew at 11
+pins and on one moved input without a port buffer (run records, ECO revision
+trial).
 
 ## Targets
 
@@ -110,10 +111,16 @@ hierarchy, Vt mix, utilization and channels) run from
 The ECO revision is built by `eco/eco.mk` from `eco/` (the RTL and bench
 patches), its constraints in `constraints/alavus_xbar_eco/` and the script
 `flow/scripts/eco_revision.tcl`, which edits the closed base's final
-database. The rules build the base first, then the patched sources and their
-synthesis, the physical ECO with its route, the finishing stage, the views and
-the hand-off in `build/handoff/alavus_xbar_eco/`. Its sign-off configuration
-is `signoff/alavus_xbar_eco.toml`:
+database, and `flow/scripts/eco_revision_extracted.tcl`, which repairs what
+is left on the routed revision's extracted wires and routes it again. The
+rules build the base first, then the patched sources and their synthesis,
+check the partition's abstract, timing views and GDS against the hashes of
+the files that the base top was built with, and then run the physical ECO
+with its route, the round on the extracted wires, the finishing stage, the
+views and the hand-off in `build/handoff/alavus_xbar_eco/`.
+`make -f eco/eco.mk eco-frozen-bad-input` shows the partition check failing
+on a changed hash. Its sign-off configuration is
+`signoff/alavus_xbar_eco.toml`:
 
     make -f eco/eco.mk eco-sources|eco-synth|eco-route|eco-final|eco-views|eco-handoff
 
@@ -127,15 +134,19 @@ a 48 GB machine.
 
 ## Open
 
-The base's `signoff/pending` holds no row. The ECO revision's first routed
-run on the closed base (`alavus_xbar_eco`, SIGNOFF FAIL, run records, ECO
-revision trial) failed equivalence and gate simulation, because a scan join
-moved a repair buffer that also drove functional loads and the receive stage
-held the inverse of the RTL register, hold at SS and slew. With the script
-fixed, the second routed run's equivalence against the netlist and the RTL
-passes; one receive input misses hold by up to 6.1 ps and 11 pins exceed the
-slew limit (up to 411 ps), for lack of a repair on the revision's extracted
-wires. These stand in `signoff/pending` under `alavus_xbar_eco`. The cell count is above the hand-off sheet's
+The base's `signoff/pending` holds no row. The ECO revision's third routed
+run on the closed base, with a round on its extracted wires (`alavus_xbar_eco`,
+SIGNOFF FAIL, run records, ECO revision trial), passes 27 checks, gate
+simulation and every slack item among them (setup +21.8 ps, hold +12.2 ps,
+1,112 cells added of 1,167). Open in `signoff/pending`: slew over 320 ps on
+11 pins at SS, up to 458 ps, on long ECO wires that the round's new global
+route put on M2 and M3, and one moved input, `phy_b_target_rx_valid[2]`,
+that meets its reset gate without a buffer. The script now routes the
+revision with little M2 and M3 and buffers every moved input; that fix has not
+been through a routed run with sign-off. The ECO revision's own checks (scan
+flush, reset simulation, flat timing and skew) have not run on a routed
+revision. Release 1.0 needs `make signoff` from a clean checkout; that build
+has reached the top's final stages and not the ECO revision. The cell count is above the hand-off sheet's
 estimate of 116,000 placed cells, for the reasons in the specification,
 Sizing. Sign-off is the installed `signoff` command; the project's own
 scripts cover only the scan flush, the reset simulation and the targets that
