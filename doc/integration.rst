@@ -131,8 +131,9 @@ through all 20 chains, and the flat shift timing read +8,702.9 ps of setup and
 The ECO revision stitches each of its 332 stage flops into the top's
 ``clk_core`` chain of its clock leaf, after that leaf's last flop. The
 partitions' chains, the scan ports and their budgets stay as in the base. The
-ECO script's report gives the top's chains as below (run records, ECO revision
-trial, third routed run):
+ECO script's report gives the top's chains as below, and the scan flush of the
+third routed run's final netlist shifted its pattern through each of them in
+as many cycles (run records, ECO revision trial):
 
 ========  ============  ==========  ===============
 Chain     Clock         Base        ECO revision
@@ -287,7 +288,9 @@ Level            Share    VDD       VSS       Run
 ``alavus_xbar``  1.5%     0.85%     0.82%     Second full pass, sign-off
 ===============  =======  ========  ========  ==============================
 
-The ECO revision's drop is given by its sign-off run.
+In the ECO revision the top's drop read 0.85% on VDD and 0.82% on VSS, on the
+third routed run's whole sign-off run (run records, ECO revision trial), which
+is not signed off.
 
 Keep-out
 --------

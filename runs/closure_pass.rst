@@ -325,3 +325,24 @@ Other items
   test can reach it, and it stays a survivor (29 of 30 caught).
 - The cell count per level against the hand-off sheet's estimate is in the
   specification, Sizing.
+
+Clean-checkout build of the base
+--------------------------------
+
+The first part of ``make signoff`` (both levels to their final databases,
+views and hand-off) ran at eight threads from a clean clone of commit d520d62
+in its own folder, alone at first and later beside the ECO revision's runs.
+The partition's floorplan to global route had come out byte for byte the same
+on an earlier attempt, which the OOM killer stopped. The partition's detailed
+route took 4,160 s and its ECO stage 4,700 s, the top's 1,970 s and 2,072 s.
+Compared with the build that the closure pass signed off:
+
+- ``lane_quad``: ``8_final.odb``, ``final.v``, the LEF abstract and the three
+  timing views are byte for byte the same. ``final.spef`` differs only in its
+  ``*DATE`` line, and ``final.gds`` only in the dates of its library and cell
+  headers (the records of both files compared with those dates left out).
+- ``alavus_xbar``: ``8_final.odb`` and ``final.v`` are the same, and
+  ``final.spef`` and ``final.gds`` differ as the partition's do.
+
+The sign-off runs of that build, with ``--release``, and the ECO revision from
+it have not run yet.

@@ -173,11 +173,28 @@ or moved, Rx-to-Tx latency 24 cycles on the bench, throughput 1.0).
   partial sign-off run had already shown this item (runs/reports, ECO second
   route partial), and its record above did not list it.
 
-The script now routes the revision with M2 and M3 at an adjustment of 0.9 in
-both stages, in place of the base's 0.5 and 0.4. On the second routed run's
-database a trial global route of the round with these adjustments cut the
-ECO nets with more than 60 um of M2 or M3 guides from 329 to 44, with no
-overflow; 0.8 and 0.7 left 146, and global route's ``-resistance_aware``
-option left 328. And a pass after hold repair puts a repeater halfway from
-the pin on each moved input whose net meets a cell other than a buffer or a
-delay cell. Neither fix has been through a routed run with sign-off yet.
+A trial global route of the round, on the second routed run's database
+with M2 and M3 at an adjustment of 0.9 in place of the base's 0.5 and 0.4,
+cut the ECO nets with more than 60 um of M2 or M3 guides from 329 to 44, with
+no overflow; 0.8 and 0.7 left 146, and global route's ``-resistance_aware``
+option left 328. A fourth run with 0.9 on both layers (``make -f eco/eco.mk
+eco-all ECO_BUILD=build/alavus_xbar_eco_t4``, seven threads) read its first
+route worse, though: 32 pins over 320 ps on its extracted wires against 19,
+worst ``phy_b_target_tx_data[13]`` at 405 ps, most of them transmit ports and
+transmit stage D pins, with 267 repeaters against 335 and hold at -5.9 ps
+(FF). Global route's estimates on the upper layers read lower still, so the
+repeater passes split fewer nets. The adjustment was taken out of the script
+again, and the fourth run's round was stopped unfinished. The round cannot
+converge while it routes the whole top anew; the next step keeps the first
+route's guides for every net that the round does not touch.
+
+The project's own gate-level checks ran on the third run's final netlist
+(``make -f checks/checks.mk check-scan-flush check-reset-sim`` with the ECO's
+build, stitch report and constraints): the scan flush shifted its pattern
+through all 20 chains, 41,412 flops, with chains 16 to 19 at 804, 836, 1,104
+and 96 shifts, and the reset simulation passed in both ``clk_axi`` phases,
+0 failures each.
+
+A pass after hold repair now puts a repeater halfway from the pin on each
+moved input whose net meets a cell other than a buffer or a delay cell. It
+has not been through a routed run yet.

@@ -28,11 +28,6 @@ set revision_tx_lateness 19.0
 
 # GLOBAL ROUTE
 set revision_route_ceiling M8         ;# above the top's M7, without capacity
-# The third routed run's 13 ECO nets over 320 ps ran 80 to 120 um on M2 and M3
-# (the base's adjustments leave half of M2 and 60% of M3). A trial global
-# route of its round with M2 and M3 at 0.9 cut the ECO nets with over 60 um
-# of M2 or M3 guides from 329 to 44, with no overflow.
-set revision_layer_adjustments {M2 0.9 M3 0.9 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 
 # REPAIR
 set revision_slew_limit 320           ;# ps, the cells' own, held at the moved outputs too

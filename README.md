@@ -17,11 +17,12 @@ in SIGNOFF PASS, and every one of the project's own checks passes on the
 final netlists: flat timing and skew across the hierarchy, Vt mix,
 utilization, channels, the scan flush of all 20 chains and the reset
 simulations. The RTL is frozen at commit 1348e2a with both outlines. The
-base design is not released yet: `make signoff` has not run from a clean
-checkout on this flow. The ECO revision is not signed off: on its third
-routed run every check but `electrical` passes, which is open on slew at 11
-pins and on one moved input without a port buffer (run records, ECO revision
-trial).
+base design is not released yet: from a clean checkout `make signoff` has
+rebuilt both levels the same, and its sign-off runs are still to come.
+The ECO revision is not signed off: on its third routed run `electrical` is
+open on slew at 11 pins and on one moved input without a port buffer, and
+every other check passed or failed only on a pending row with nothing left
+under it, since removed (run records, ECO revision trial).
 
 ## Targets
 
@@ -141,12 +142,15 @@ simulation and every slack item among them (setup +21.8 ps, hold +12.2 ps,
 1,112 cells added of 1,167). Open in `signoff/pending`: slew over 320 ps on
 11 pins at SS, up to 458 ps, on long ECO wires that the round's new global
 route put on M2 and M3, and one moved input, `phy_b_target_rx_valid[2]`,
-that meets its reset gate without a buffer. The script now routes the
-revision with little M2 and M3 and buffers every moved input; that fix has not
-been through a routed run with sign-off. The ECO revision's own checks (scan
-flush, reset simulation, flat timing and skew) have not run on a routed
-revision. Release 1.0 needs `make signoff` from a clean checkout; that build
-has reached the top's final stages and not the ECO revision. The cell count is above the hand-off sheet's
+that meets its reset gate without a buffer. The script now buffers
+every moved input, which has not been through a routed run; the slew needs the
+round to keep the first route's guides for the nets that it does not touch. On the third run's final netlist the scan
+flush passes on all 20 chains (41,412 flops) and the reset simulation
+passes. Release 1.0 needs `make signoff` from a clean checkout: that build has
+finished both base levels and their hand-off at eight threads, with final
+databases, netlists and views byte for byte those signed off (run records,
+Closure pass, Clean-checkout build), and has not run the ECO revision or any
+sign-off yet. The cell count is above the hand-off sheet's
 estimate of 116,000 placed cells, for the reasons in the specification,
 Sizing. Sign-off is the installed `signoff` command; the project's own
 scripts cover only the scan flush, the reset simulation and the targets that
