@@ -193,7 +193,12 @@ The project's own gate-level checks ran on the third run's final netlist
 build, stitch report and constraints): the scan flush shifted its pattern
 through all 20 chains, 41,412 flops, with chains 16 to 19 at 804, 836, 1,104
 and 96 shifts, and the reset simulation passed in both ``clk_axi`` phases,
-0 failures each.
+0 failures each. The physical checks (``make -f checks/physical/physical.mk
+check-physical`` with the ECO's build and constraints) passed: flat timing
++10.5 ps of setup at SS and +3.9 ps of hold at FF in ``func``, +4.9 ps of
+hold in ``shift``; ``clk_core`` skew 81.1 ps at SS and 54.9 ps at FF over
+41,334 sinks; SLVT 0.8% of the chip; partition utilization 51.6%; channels
+10.15 um.
 
 A pass after hold repair now puts a repeater halfway from the pin on each
 moved input whose net meets a cell other than a buffer or a delay cell. It

@@ -145,8 +145,9 @@ route put on M2 and M3, and one moved input, `phy_b_target_rx_valid[2]`,
 that meets its reset gate without a buffer. The script now buffers
 every moved input, which has not been through a routed run; the slew needs the
 round to keep the first route's guides for the nets that it does not touch. On the third run's final netlist the scan
-flush passes on all 20 chains (41,412 flops) and the reset simulation
-passes. Release 1.0 needs `make signoff` from a clean checkout: that build has
+flush passes on all 20 chains (41,412 flops), the reset simulation passes,
+and so do the physical checks (flat setup +10.5 ps at SS, hold +3.9 ps in
+`func` and +4.9 ps in `shift` at FF, skew 81.1 ps at SS). Release 1.0 needs `make signoff` from a clean checkout: that build has
 finished both base levels and their hand-off at eight threads, with final
 databases, netlists and views byte for byte those signed off (run records,
 Closure pass, Clean-checkout build), and has not run the ECO revision or any
