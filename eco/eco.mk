@@ -126,7 +126,7 @@ endef
 $(ECO_BUILD)/7_eco_route.odb $(ECO_BUILD)/7_eco_route.spef $(ECO_BUILD)/7_eco_state.tcl &: $(ECO_BUILD)/stamps/eco_route
 	$(call eco_openroad,7_eco_route,flow/scripts/eco_revision.tcl)
 
-# ROUND ON THE EXTRACTED WIRES
+# ROUNDS ON THE EXTRACTED WIRES
 $(ECO_BUILD)/stamps/eco_extracted: $(ECO_BUILD)/7_eco_route.odb $(ECO_BUILD)/7_eco_route.spef \
   $(ECO_BUILD)/7_eco_state.tcl FORCE
 	@$(STAMP) $@ "BASE,PINS,STAGE CELLS,CLOCK LEAVES,GLOBAL ROUTE,REPAIR,CELL COUNT" flow/settings/$(ECO_DESIGN)_eco.tcl $(ECO_BUILD)/7_eco_route.odb \
@@ -134,8 +134,29 @@ $(ECO_BUILD)/stamps/eco_extracted: $(ECO_BUILD)/7_eco_route.odb $(ECO_BUILD)/7_e
 	  flow/settings/$(ECO_DESIGN)_eco.tcl flow/scripts/eco_revision_extracted.tcl flow/scripts/eco_revision_procs.tcl \
 	  flow/scripts/supply_check.tcl
 
+# Rounds run until one finds nothing to repair, and then writes no database,
+# or until ECO_ROUNDS have run. The last database written is the route's
+# result. Each round's log, output and run time go to files of its own.
+ECO_ROUNDS ?= 3
 $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.spef &: $(ECO_BUILD)/stamps/eco_extracted
-	$(call eco_openroad,7_eco,flow/scripts/eco_revision_extracted.tcl)
+	@mkdir -p $(ECO_BUILD)/logs
+	@rm -f $(ECO_BUILD)/7_eco_round*
+	@input=7_eco_route; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  start=$$(date +%s); \
+	  echo "openroad flow/scripts/eco_revision_extracted.tcl > $(ECO_BUILD)/logs/7_eco_round$$round.log"; \
+	  DESIGN=$(ECO_DESIGN) BUILD=$(ECO_BUILD) SDC=$(ECO_SDC) PARTITION_VIEW_DIR=build/lane_quad/views \
+	    THREADS=$(ECO_THREADS) ECO_ROUND=$$round openroad -exit -no_init -threads $(ECO_THREADS) \
+	    -log $(ECO_BUILD)/logs/7_eco_round$$round.log flow/scripts/eco_revision_extracted.tcl \
+	    > $(ECO_BUILD)/logs/7_eco_round$$round.out 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/7_eco_round$$round.out; exit 1; }; \
+	  echo "7_eco_round$$round $$(($$(date +%s) - start)) s at $(ECO_THREADS) threads" \
+	    > $(ECO_BUILD)/logs/7_eco_round$$round.runtime; \
+	  test -f $(ECO_BUILD)/7_eco_round$$round.odb || break; \
+	  input=7_eco_round$$round; \
+	done; \
+	echo "7_eco.odb is $$input.odb"; \
+	cp $(ECO_BUILD)/$$input.odb $(ECO_BUILD)/7_eco.odb; \
+	cp $(ECO_BUILD)/$$input.spef $(ECO_BUILD)/7_eco.spef
 
 # FINISHING
 # The base's final stage: fill, netlist, GDS and parasitics.

@@ -932,21 +932,4 @@ write_timing $reports/eco_first_route_timing.rpt
 # The round on the extracted wires (eco_revision_extracted.tcl) runs in a
 # session of its own on the routed database, and reads from here what this
 # script knows of the base and the stage.
-set eco [eco_nets]
-set state [open $build_dir/7_eco_state.tcl w]
-puts $state "# Written by flow/scripts/eco_revision.tcl for flow/scripts/eco_revision_extracted.tcl."
-puts $state [list set base_cells $base_cells]
-puts $state [list set eco_base_loads [dict filter $base_loads script {name loads} {dict exists $eco $name}]]
-puts $state [list set eco_net_names [dict keys $eco]]
-puts $state [list set new_cell_names [dict keys $new_cells]]
-puts $state [list set stage_flop_names [lmap cells $stage_cells {
-  list [dict get $cells direction] [[dict get $cells flop] getName]
-}]]
-puts $state [list set moved_ports $moved_ports]
-puts $state [list set side $side]
-puts $state [list set cell_count $cell_count]
-puts $state [list set cell_limit $cell_limit]
-puts $state [list set added_kinds $added_kinds]
-puts $state [list array set adopted [array get adopted]]
-puts $state [list set port_splits $port_splits]
-close $state
+write_state $build_dir/7_eco_state.tcl

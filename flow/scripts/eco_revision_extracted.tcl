@@ -1,17 +1,35 @@
-# ECO REVISION, ROUND ON THE EXTRACTED WIRES
-# Reads the revision's routed database (7_eco_route.odb), its extracted
-# parasitics and the state that eco_revision.tcl wrote, and writes 7_eco.odb.
+# ECO REVISION, ROUNDS ON THE EXTRACTED WIRES
+# Round N reads the routed database before it (7_eco_route.odb from the first
+# route, or 7_eco_round<N-1>.odb), its extracted parasitics and the state
+# written with it, and writes 7_eco_round<N>.odb with its parasitics and
+# state. eco/eco.mk runs rounds until one finds nothing to repair or the last
+# allowed round has run, and takes the last database written as 7_eco.odb.
 #
 # Global route wires read the revision's long wires low. On the second routed
 # run a receive port's 214 um wire, 183 um of it on M4, read 411 ps of slew
 # extracted where global route had it under the repair limit of 256 ps, and a
 # receive input read -7.0 ps of hold at FF where global route had it above
-# its 10 ps margin. So one round on the extracted wires splits each ECO net
-# over the ECO stage's slew limit, puts a delay cell ahead of each stage
-# endpoint below the extracted hold margin, and routes the top again.
+# its 10 ps margin. So each round splits each ECO net over the ECO stage's
+# slew limit and puts a delay cell ahead of each stage endpoint below the
+# extracted hold margin.
+#
+# On the third routed run a single round routed the whole top again, globally
+# from new guides and in detail, and 13 ECO nets that it had not touched came
+# out over 320 ps, on M2 and M3 where the first route had run them higher. A
+# round therefore keeps the wires and guides of every net that it does not
+# touch: it routes globally only the nets on its new cells, between
+# global_route -start_incremental and -end_incremental, destroys only their
+# wires, and the detailed router routes them among the others.
 # Sign-off read the base ECO stage's extracted slews to 0.1 ps.
 source flow/settings/alavus_xbar_eco.tcl
-set stage_input $::env(BUILD)/7_eco_route.odb
+set round $::env(ECO_ROUND)
+if {![string is integer -strict $round] || $round < 1} {
+  error "ECO_ROUND is '$round'; it takes 1 or more"
+}
+set input [expr {$round == 1 ? "7_eco_route" : "7_eco_round[expr {$round - 1}]"}]
+set input_state [expr {$round == 1 ? "7_eco_state.tcl" : "7_eco_round[expr {$round - 1}]_state.tcl"}]
+set output 7_eco_round$round
+set stage_input $::env(BUILD)/$input.odb
 set closing 1
 set clock_tree_built 1
 source flow/scripts/load.tcl
@@ -20,10 +38,12 @@ set reports $build_dir/reports
 set slow_corner [lindex $closing_corners 0]
 set fast_corner [lindex $closing_corners end]
 set report_file $reports/eco_extracted.rpt
-close [open $report_file w]
+if {$round == 1} {
+  close [open $report_file w]
+}
 
 # STATE
-source $build_dir/7_eco_state.tcl
+source $build_dir/$input_state
 set new_cells [dict create]
 foreach name $new_cell_names {
   set inst [$block findInst $name]
@@ -73,7 +93,7 @@ set hold_master [lindex [get_lib_cells */$eco_hold_cell] 0]
 # EXTRACTED WIRES
 define_process_corner -ext_model_index 0 X
 foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/7_eco_route.spef
+  read_spef -corner $corner $build_dir/$input.spef
 }
 # The port budgets count from the mean clock arrival on these wires.
 read_constraints
@@ -83,33 +103,31 @@ unset_case_analysis [get_ports scan_en]
 set extracted_hold [stage_hold_pins $revision_extracted_hold_margins]
 set_case_analysis 0 [get_ports scan_en]
 set report [open $report_file a]
-puts $report [format "extracted: ECO nets over %3d ps           %6d" $eco_slew_limit [dict size $extracted_nets]]
+puts $report [format "round %d: ECO nets over %3d ps            %6d" $round $eco_slew_limit [dict size $extracted_nets]]
 dict for {name net} $extracted_nets {
   puts $report "  $name"
 }
-puts $report [format "extracted: stage endpoints below margin   %6d" [llength $extracted_hold]]
+puts $report [format "round %d: stage endpoints below margin    %6d" $round [llength $extracted_hold]]
 foreach pin $extracted_hold {
   puts $report "  [get_full_name $pin]"
 }
 close $report
+# With nothing to repair the round writes no database, and eco/eco.mk takes
+# the one before.
 if {[dict size $extracted_nets] == 0 && [llength $extracted_hold] == 0} {
   set report [open $report_file a]
-  puts $report "extracted: nothing to repair; the first route stands"
+  puts $report "round $round: nothing to repair; $input.odb stands"
   close $report
-  # The copies get the present date, so that make does not run the round
-  # again.
-  file copy -force $stage_input $build_dir/7_eco.odb
-  file copy -force $build_dir/7_eco_route.spef $build_dir/7_eco.spef
-  file mtime $build_dir/7_eco.odb [clock seconds]
   exit
 }
 
 # EDITS
-# Every placed cell, the revision's first cells too, stays where it is. The
-# edits are made on placement estimates. insert_buffer stops (EST-0104) on
-# estimates left stale by direct edits, so the nets that it splits and the
-# delay cells come first, and the ports' repeaters, which are made by hand,
-# last.
+# Every placed cell, the revision's earlier cells too, stays where it is. The
+# edits are made on placement estimates, inside an incremental global route
+# that loads no other net: those keep their wires and guides. insert_buffer
+# stops (EST-0104) on estimates left stale by direct edits, so the nets that it
+# splits and the delay cells come first, and the ports' repeaters, which are
+# made by hand, last.
 set held_cells [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -120,7 +138,15 @@ foreach inst [$block getInsts] {
 # A first legalization with every cell locked moves nothing and sets up the
 # placer, which insert_buffer calls for its own cells.
 detailed_placement
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_bottom_layer-$revision_route_ceiling \
+  -clock $clock_bottom_layer-$revision_route_ceiling
+set_global_routing_layer_adjustment $revision_route_ceiling 1.0
+set earlier_cells [dict keys $new_cells]
 estimate_parasitics -placement
+global_route -start_incremental
 set port_nets [dict filter $extracted_nets script {name net} {expr {[llength [$net getBTerms]] > 0}}]
 dict for {name net} [dict remove $extracted_nets {*}[dict keys $port_nets]] {
   split_net $name $net
@@ -176,87 +202,108 @@ foreach inst [$block getInsts] {
   }
 }
 set report [open $report_file a]
-puts $report [format "extracted: repeaters added                %6d" $extracted_repeaters]
-puts $report [format "extracted: delay cells added              %6d" $extracted_delays]
-puts $report [format "extracted: endpoints left for setup slack %6d" $extracted_skipped]
-puts $report [format "cells added after the extracted round     %6d" $added]
+puts $report [format "round %d: repeaters added                 %6d" $round $extracted_repeaters]
+puts $report [format "round %d: delay cells added               %6d" $round $extracted_delays]
+puts $report [format "round %d: endpoints left for setup slack  %6d" $round $extracted_skipped]
+puts $report [format "round %d: cells added in all              %6d" $round $added]
 dict for {kind count} $added_kinds {
   puts $report [format "  %-39s %6d" $kind $count]
 }
 close $report
 if {$added > $cell_limit} {
-  error "the ECO adds $added cells after the extracted round, over the limit of $cell_limit"
+  error "the ECO adds $added cells after round $round, over the limit of $cell_limit"
 }
 
 # ROUTE
-# The routed database holds guides for the base's nets only, so the whole top
-# is routed globally again, with the empty layer above M7 as in the first
-# route, and then in detail up to M7.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Only the nets on the round's new cells lose their wires. Global route ends
+# its incremental run on them, with the empty layer above M7 as in the first
+# route, and the detailed router routes them among the kept wires, up to M7.
+set round_nets [dict create]
+foreach name [dict keys $new_cells] {
+  if {$name in $earlier_cells} {
+    continue
+  }
+  foreach iterm [[dict get $new_cells $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set round_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $round_nets {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $signal_bottom_layer-$revision_route_ceiling \
-  -clock $clock_bottom_layer-$revision_route_ceiling
-set_global_routing_layer_adjustment $revision_route_ceiling 1.0
-tee -variable log {global_route -congestion_report_file $reports/eco_congestion.rpt -verbose}
-if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
-  error "global route printed no congestion table"
-}
+route_edits
 set report [open $report_file a]
-puts $report [format "extracted: global route overflow          %6d" $overflow]
+puts $report [format "round %d: nets routed again              %6d" $round [dict size $round_nets]]
+puts $report [format "round %d: global route overflow          %6d" $round $overflow]
 close $report
 if {$overflow > 0} {
-  error "global route after the extracted round leaves an overflow of $overflow; $reports/eco_congestion.rpt shows where"
+  error "global route in round $round leaves an overflow of $overflow; $reports/eco_congestion.rpt shows where"
 }
 set_routing_layers -signal $signal_bottom_layer-$top_routing_layer \
   -clock $clock_bottom_layer-$top_routing_layer
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set drc_file $reports/eco_round${round}_drc.rpt
+file delete $drc_file
+# The detailed router can stop on a pin that it finds no access to (DRT-1231),
+# also on nets that were not touched. The round then destroys every signal
+# wire and routes the top again on the kept guides.
+if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1} message]} {
+  set report [open $report_file a]
+  puts $report "round $round: the detailed route stopped ($message); every wire is routed again on its guides"
+  close $report
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file delete $drc_file
+  detailed_route -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1
+}
 set violations 0
-if {[file exists $reports/eco_route_drc.rpt]} {
-  set drc [open $reports/eco_route_drc.rpt]
+if {[file exists $drc_file]} {
+  set drc [open $drc_file]
   set violations [regexp -all {violation type:} [read $drc]]
   close $drc
 }
 set report [open $report_file a]
-puts $report [format "extracted: detailed route violations      %6d" $violations]
+puts $report [format "round %d: detailed route violations      %6d" $round $violations]
 close $report
 if {$violations > 0} {
-  error "the second ECO route leaves $violations violations; $reports/eco_route_drc.rpt lists them"
+  error "round $round's route leaves $violations violations; $drc_file lists them"
 }
 if {![design_is_routed]} {
-  error "the second ECO route leaves nets unrouted"
+  error "round $round's route leaves nets unrouted"
 }
 global_connect
 source flow/scripts/supply_check.tcl
-write_db $build_dir/7_eco.odb
+write_db $build_dir/$output.odb
 
-# EXTRACTED TIMING OF THE SECOND ROUTE
+# EXTRACTED TIMING OF THE ROUND
 # Extraction rewrites the routed wires, so it comes after the database is
 # written.
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/7_eco.spef
+write_spef $build_dir/$output.spef
 foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/7_eco.spef
+  read_spef -corner $corner $build_dir/$output.spef
 }
 read_constraints
-write_timing $reports/eco_route_timing.rpt
+write_timing $reports/eco_round${round}_timing.rpt
 set eco [eco_nets]
 set over_after [dict filter [electrical_violators $revision_slew_limit] script {name net} {dict exists $eco $name}]
 unset_case_analysis [get_ports scan_en]
 set hold_after [stage_hold_pins {slow 0 fast 0}]
 set_case_analysis 0 [get_ports scan_en]
 set report [open $report_file a]
-puts $report [format "second route: ECO nets over %3d ps        %6d" $revision_slew_limit [dict size $over_after]]
+puts $report [format "round %d route: ECO nets over %3d ps      %6d" $round $revision_slew_limit [dict size $over_after]]
 dict for {name net} $over_after {
   puts $report "  $name"
 }
-puts $report [format "second route: stage endpoints below 0 ps  %6d" [llength $hold_after]]
+puts $report [format "round %d route: stage endpoints below 0 ps %5d" $round [llength $hold_after]]
 foreach pin $hold_after {
   puts $report "  [get_full_name $pin]"
 }
 close $report
+write_state $build_dir/${output}_state.tcl

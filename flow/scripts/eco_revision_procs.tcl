@@ -296,3 +296,31 @@ proc write_timing {file} {
   puts $report $text
   close $report
 }
+
+# State for the next round
+# The first route and each round on the extracted wires write what the next
+# round reads of the base, the stage and the count: every round runs in a
+# session of its own on the routed database before it.
+proc write_state {file} {
+  global base_cells base_loads new_cells stage_cells moved_ports side cell_count cell_limit added_kinds adopted \
+    port_splits
+  set eco [eco_nets]
+  set state [open $file w]
+  puts $state "# Written by the ECO revision's first route (flow/scripts/eco_revision.tcl) or one of its rounds on the"
+  puts $state "# extracted wires (flow/scripts/eco_revision_extracted.tcl), for the next round."
+  puts $state [list set base_cells $base_cells]
+  puts $state [list set eco_base_loads [dict filter $base_loads script {name loads} {dict exists $eco $name}]]
+  puts $state [list set eco_net_names [dict keys $eco]]
+  puts $state [list set new_cell_names [dict keys $new_cells]]
+  puts $state [list set stage_flop_names [lmap cells $stage_cells {
+    list [dict get $cells direction] [[dict get $cells flop] getName]
+  }]]
+  puts $state [list set moved_ports $moved_ports]
+  puts $state [list set side $side]
+  puts $state [list set cell_count $cell_count]
+  puts $state [list set cell_limit $cell_limit]
+  puts $state [list set added_kinds $added_kinds]
+  puts $state [list array set adopted [array get adopted]]
+  puts $state [list set port_splits $port_splits]
+  close $state
+}
