@@ -1035,21 +1035,31 @@ its long wires low. On the second routed run (run records, ECO revision
 trial) a receive port's 214 um wire, 183 um of it on M4, read 411 ps of slew
 at SS when extracted, where global route had it under the passes' limit of
 256 ps. A receive input read -7.0 ps of hold at FF where global route had it
-above the 10 ps margin. The ECO therefore has a second stage, which runs on
-the routed revision in a session of its own:
+above the 10 ps margin. The ECO therefore has a second stage: rounds on the
+extracted wires, each in a session of its own on the routed database before
+it. A round:
 
-- It extracts the routed revision and reads each corner's parasitics.
-- It splits each ECO net whose slew or load exceeds the ECO stage's 288 ps
+- Reads the extracted parasitics of the database before it at each corner.
+- Splits each ECO net whose slew or load exceeds the ECO stage's 288 ps
   limit with a BUFx4 repeater halfway along the net. A transmit wire runs from
   its base port buffer in the north gap to a stage flop below the partition,
   and both halfway points of its L lie over the partition. Its repeater stands
   one row outside the partition's nearest edge, in the east strip.
-- It puts one delay cell ahead of each stage endpoint below 5 ps of hold at
+- Puts one delay cell ahead of each stage endpoint below 5 ps of hold at
   SS or FF.
-- It legalizes only the new cells, routes the whole top again globally and in
-  detail, and extracts it again.
+- Legalizes only the new cells, destroys only the wires of the nets on them,
+  routes those nets globally (an incremental global route) and in detail among
+  the wires that it keeps, and extracts the top again.
 
-The round adds its cells to the same count, and the limit holds after it.
+Rounds run until one finds nothing to repair, at most three. On the third
+routed run a single round routed the whole top again, globally on new guides
+and in detail, and 13 ECO nets that it had not touched then read over 320 ps:
+the new global route put them on M2 and M3 for 80 to 120 um, where the first
+route had run them higher. With the untouched nets' wires kept, the figures
+that a round reads stand for every net that it does not edit, but for the
+coupling of the new wires beside them.
+
+The rounds add their cells to the same count, and the limit holds after each.
 
 Frozen partitions
 ~~~~~~~~~~~~~~~~~

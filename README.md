@@ -70,6 +70,9 @@ cycle (about 79 hours of simulation) before the mutant shows.
 
 The flow needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+The layout pictures that `make place` and `make final` draw need
+`xvfb-run` (Debian's package `xvfb`): without it those targets fail after
+their databases are written.
 Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts as
 signed off.
 
