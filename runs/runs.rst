@@ -184,6 +184,27 @@ FF.
      - 24,462
      - 112,700 die
 
+   * - `Release 1.0 build`_
+     - lane_quad
+     - clean-checkout GDS, release sign-off (PASS)
+     - +52.6
+     - 0
+     - +1.06
+     - 0
+     - 0
+     - 44,379
+     - 15,685 core
+   * - `Release 1.0 build`_
+     - alavus_xbar
+     - clean-checkout GDS, release sign-off (PASS)
+     - +17.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 23,350
+     - 112,700 die
+
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst
 .. _Partition clock tree and routing: partition_route.rst
@@ -191,3 +212,4 @@ FF.
 .. _Second full pass: second_pass.rst
 .. _Closure pass: closure_pass.rst
 .. _ECO revision trial: eco_revision_trial.rst
+.. _Release 1.0 build: release.rst

@@ -1,0 +1,76 @@
+Release 1.0 build
+=================
+
+Release 1.0 is the build that ``make signoff THREADS=8`` makes from a clean
+checkout, on a machine whose build folder starts empty, with the release
+sign-off runs on it. This record holds what has run of it so far.
+
+Build
+-----
+
+``make signoff THREADS=8`` ran from a clean clone of commit 337376f in a
+folder of its own. The first attempt stopped after the partition's finishing
+stage, because the machine had no ``xvfb-run`` for the layout picture that
+``make final`` draws; with Debian's ``xvfb`` installed, the same command went
+on from the stamps, which left every finished stage alone. Before the top's
+build ended, the clone was brought to commit a3bf08b, which changes only the
+ECO revision's scripts, the README, the specification and run records; no
+base stage's inputs changed. Run times at eight threads:
+
+===============  =============================================  ===========
+Level            Stage                                          Run time
+===============  =============================================  ===========
+``lane_quad``    synthesis to global route                      738 s
+``lane_quad``    detailed route                                 4,738 s
+``lane_quad``    ECO stage                                      5,100 s
+``lane_quad``    finishing                                      198 s
+``alavus_xbar``  synthesis to global route                      845 s
+``alavus_xbar``  detailed route                                 1,867 s
+``alavus_xbar``  ECO stage                                      2,140 s
+``alavus_xbar``  finishing                                      413 s
+===============  =============================================  ===========
+
+Both levels' release figures below equal those of the build that the closure
+pass signed off (run records, Closure pass), to the last digit that sign-off
+prints.
+
+Release sign-off runs
+---------------------
+
+``signoff run signoff/NAME.toml --release -j 6`` on this build, each in its
+own output folder (runs/reports, lane_quad release signoff and alavus_xbar
+release signoff):
+
+================================  ==================  ====================
+Figure                            ``lane_quad``       ``alavus_xbar``
+================================  ==================  ====================
+verdict                           SIGNOFF PASS, 29    SIGNOFF PASS, 30
+not applicable                    frozen, antenna,    frozen, antenna,
+                                  rebuilt, levels,    rebuilt, faults
+                                  faults
+setup at SS                       +52.6 ps            +17.9 ps
+hold at FF                        +1.06 ps            +9.6 ps
+power                             36.97 mW            171.37 mW
+wire length                       279,908 um          375,411 um
+run time                          16.5 min            33.5 min
+================================  ==================  ====================
+
+The base is released at both levels. The deck's windows were those that
+sign-off drew (38 of 190 in ``lane_quad``, 236 of 1,176 in ``alavus_xbar``).
+
+Own checks on this build
+------------------------
+
+``make -f checks/checks.mk check-scan-flush check-reset-sim DESIGN=lane_quad
+NETLIST_STAGE=final`` passed: all 9,643 scan flops on the four chains, each
+chain flushed after 2,410 or 2,411 shifts, and the reset simulation with 0
+failures. The same checks of ``alavus_xbar`` and ``check-physical`` were
+running when this record was written, and are not reported here.
+
+Not run yet
+-----------
+
+The ECO revision's stages on this build (its first route was in detailed
+routing when this record was written), its whole sign-off run with
+``--release``, its own checks and its hand-off. The ECO revision is not
+released.

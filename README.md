@@ -12,17 +12,22 @@ ASAP7 at 1.0 GHz as one partition, `lane_quad`, placed four times, and a top,
 
 ![alavus_xbar after finishing](doc/images/alavus_xbar_final.png)
 
-The whole `signoff` runs of `lane_quad` and `alavus_xbar` on this build end
-in SIGNOFF PASS, and every one of the project's own checks passes on the
-final netlists: flat timing and skew across the hierarchy, Vt mix,
-utilization, channels, the scan flush of all 20 chains and the reset
-simulations. The RTL is frozen at commit 1348e2a with both outlines. The
-base design is not released yet: from a clean checkout `make signoff` has
-rebuilt both levels the same, and its sign-off runs are still to come.
-The ECO revision is not signed off: on its third routed run `electrical` is
-open on slew at 11 pins and on one moved input without a port buffer, and
-every other check passed or failed only on a pending row with nothing left
-under it, since removed (run records, ECO revision trial).
+The base design is released at both levels: on the build that
+`make signoff THREADS=8` made from a clean checkout, `signoff run --release`
+ends in SIGNOFF PASS for `lane_quad` (29 passed) and `alavus_xbar`
+(30 passed), with the figures of the signed-off build below (run records,
+Release 1.0 build; the build ran from commit 337376f, its base stages'
+inputs unchanged to a3bf08b). Every one of the project's own checks passed
+on the signed-off build's final netlists: flat timing and skew across the
+hierarchy, Vt mix, utilization, channels, the scan flush of all 20 chains and
+the reset simulations; on the release build the partition's scan flush and
+reset simulation have passed again. The RTL is frozen at commit 1348e2a with
+both outlines.
+The ECO revision is not signed off or released. On its third routed run
+`electrical` was open on slew at 11 pins and on one moved input without a
+port buffer (run records, ECO revision trial). Its script now keeps every
+untouched net's wires in the rounds on the extracted wires and buffers every
+moved input; that script has not finished a routed run yet.
 
 ## Targets
 
@@ -138,24 +143,24 @@ a 48 GB machine.
 
 ## Open
 
-The base's `signoff/pending` holds no row. The ECO revision's third routed
-run on the closed base, with a round on its extracted wires (`alavus_xbar_eco`,
-SIGNOFF FAIL, run records, ECO revision trial), passes 27 checks, gate
-simulation and every slack item among them (setup +21.8 ps, hold +12.2 ps,
-1,112 cells added of 1,167). Open in `signoff/pending`: slew over 320 ps on
-11 pins at SS, up to 458 ps, on long ECO wires that the round's new global
-route put on M2 and M3, and one moved input, `phy_b_target_rx_valid[2]`,
-that meets its reset gate without a buffer. The script now buffers
-every moved input, which has not been through a routed run; the slew needs the
-round to keep the first route's guides for the nets that it does not touch. On the third run's final netlist the scan
-flush passes on all 20 chains (41,412 flops), the reset simulation passes,
-and so do the physical checks (flat setup +10.5 ps at SS, hold +3.9 ps in
-`func` and +4.9 ps in `shift` at FF, skew 81.1 ps at SS). Release 1.0 needs `make signoff` from a clean checkout: that build has
-finished both base levels and their hand-off at eight threads, with final
-databases, netlists and views byte for byte those signed off (run records,
-Closure pass, Clean-checkout build), and has not run the ECO revision or any
-sign-off yet. The cell count is above the hand-off sheet's
-estimate of 116,000 placed cells, for the reasons in the specification,
-Sizing. Sign-off is the installed `signoff` command; the project's own
+The base's `signoff/pending` holds no row, and both base levels pass
+`signoff run --release` on the clean-checkout build (run records, Release
+1.0 build). The ECO revision's third routed run on the closed base, with a
+round on its extracted wires (`alavus_xbar_eco`, SIGNOFF FAIL, run records,
+ECO revision trial), passed 27 checks, gate simulation and every slack item
+among them (setup +21.8 ps, hold +12.2 ps, 1,112 cells added of 1,167).
+Open in `signoff/pending`: slew over 320 ps on 11 pins at SS, up to 458 ps,
+on long ECO wires that the round's new global route put on M2 and M3, and one
+moved input, `phy_b_target_rx_valid[2]`, that met its reset gate without a
+buffer. The script now buffers every moved input, and its rounds on the
+extracted wires route only the nets on their new cells and keep every other
+wire (specification, Repair on extracted wires); it has not finished a routed
+run. On the third run's final netlist the scan flush passed on all 20 chains
+(41,412 flops), the reset simulation passed, and so did the physical checks
+(flat setup +10.5 ps at SS, hold +3.9 ps in `func` and +4.9 ps in `shift` at
+FF, skew 81.1 ps at SS). The ECO revision's build from the clean checkout,
+its release run, its own checks and its hand-off files have not run. The
+cell count is above the hand-off sheet's estimate of 116,000 placed cells,
+for the reasons in the specification, Sizing. Sign-off is the installed `signoff` command; the project's own
 scripts cover only the scan flush, the reset simulation and the targets that
 it does not measure.
