@@ -64,8 +64,10 @@ Own checks on this build
 ``make -f checks/checks.mk check-scan-flush check-reset-sim DESIGN=lane_quad
 NETLIST_STAGE=final`` passed: all 9,643 scan flops on the four chains, each
 chain flushed after 2,410 or 2,411 shifts, and the reset simulation with 0
-failures. The same checks of ``alavus_xbar`` and ``check-physical`` were
-running when this record was written, and are not reported here.
+failures. The same command with ``DESIGN=alavus_xbar`` passed: all 20
+chains flushed (chains 16 to 19 after 804, 804, 804 and 96 shifts) with 0
+failures, and the reset simulation with 0 failures. ``check-physical`` was
+running when this record was written, and is not reported here.
 
 Not run yet
 -----------
