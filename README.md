@@ -20,7 +20,7 @@ Release 1.0 build; the build ran from commit 337376f, its base stages'
 inputs unchanged to a3bf08b). Every one of the project's own checks passed
 on the signed-off build's final netlists: flat timing and skew across the
 hierarchy, Vt mix, utilization, channels, the scan flush of all 20 chains and
-the reset simulations; on the release build the partition's scan flush and
+the reset simulations; on the release build both levels' scan flush and
 reset simulation have passed again. The RTL is frozen at commit 1348e2a with
 both outlines.
 The ECO revision is not signed off or released. On its third routed run
