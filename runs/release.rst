@@ -72,7 +72,17 @@ running when this record was written, and is not reported here.
 Not run yet
 -----------
 
-The ECO revision's stages on this build (its first route was in detailed
-routing when this record was written), its whole sign-off run with
+The ECO revision's stages ran on this build up to its second round on the
+extracted wires. The first route (2,214 s) added 1,086 cells of 1,167, one
+of them the port buffer of ``phy_b_target_rx_valid[2]``, and its extracted
+wires read hold at -7.0 ps (FF) and 25 ECO nets over 288 ps. Round 1
+(1,583 s) added 25 repeaters and 2 delay cells and routed only the 54 nets on
+them again. On its own extracted wires no ECO net was over 320 ps and no
+stage endpoint below 0 ps of hold, with setup +14.1 ps at SS and hold +4.4 ps
+at FF over the whole design; its timing report still counted 4 electrical
+violators, which were not read. Round 2 found one endpoint below its 5 ps
+margin and added one delay cell (1,114 cells); its route had not finished
+(runs/reports, ECO release build rounds). Not run yet: the ECO revision's
+finishing, its whole sign-off run with
 ``--release``, its own checks and its hand-off. The ECO revision is not
 released.
