@@ -253,3 +253,12 @@ the hand-off sheet and that section.
      - The partition's 700 ps budget stands. The routed base keeps at least
        122 ps of the 180 ps on every unmoved port.
      - ECO sign-off run
+
+The ECO sign-off run that the rows above name is the release run of
+``alavus_xbar_eco`` on the Release 1.0 build (run records). It ended in
+SIGNOFF PASS with 31 checks: ``frozen`` against the closed base top,
+``slack`` with every PHY port at 520 ps (setup +16.3 ps at SS, hold +5.8 ps
+at FF), and the goal on added and moved cells (1,114 of 1,167). For R4 and
+E11, the flat timing check on the same build reads its worst setup slack
+across a partition boundary at +156.6 ps, from ``phy_a_target_rx_data[128]``
+into ``u_quad_a_target``.

@@ -21,7 +21,8 @@ described in the ALAVUS-XBAR interface, and the function, floorplan and
 budgets in the ALAVUS-XBAR specification.
 
 Each figure below names the run that made it. The figures of the ECO revision
-are given by its sign-off run.
+come from the Release 1.0 build (run records), on which both revisions pass
+their whole sign-off runs.
 
 Clocks
 ------
@@ -132,8 +133,8 @@ The ECO revision stitches each of its 332 stage flops into the top's
 ``clk_core`` chain of its clock leaf, after that leaf's last flop. The
 partitions' chains, the scan ports and their budgets stay as in the base. The
 ECO script's report gives the top's chains as below, and the scan flush of the
-third routed run's final netlist shifted its pattern through each of them in
-as many cycles (run records, ECO revision trial):
+release build's final netlist shifted its pattern through each of them in as
+many cycles (run records, Release 1.0 build):
 
 ========  ============  ==========  ===============
 Chain     Clock         Base        ECO revision
@@ -288,9 +289,8 @@ Level            Share    VDD       VSS       Run
 ``alavus_xbar``  1.5%     0.85%     0.82%     Second full pass, sign-off
 ===============  =======  ========  ========  ==============================
 
-In the ECO revision the top's drop read 0.85% on VDD and 0.82% on VSS, on the
-third routed run's whole sign-off run (run records, ECO revision trial), which
-is not signed off.
+In the ECO revision the top's drop read 0.85% on VDD and 0.82% on VSS, on its
+release sign-off run (run records, Release 1.0 build).
 
 Keep-out
 --------
@@ -328,7 +328,7 @@ parasitics           ``<level>.spef``
 constraints          ``constraints/``, with ``func.sdc`` and ``shift.sdc``
                      and the files that they read
 pin order            ``<level>.pins``
-final database       not copied, it stays at ``build/<level>/8_final.odb``
+final database       ``<level>.odb``, a copy of ``build/<level>/8_final.odb``
 ===================  ======================================================
 
 The top's GDS already holds the partition's layout in its four placements. The
@@ -359,7 +359,15 @@ final database (``build/alavus_xbar_eco/8_final.odb``, with its GDS beside it)
 and with the ECO revision's constraints, which differ from the base's in the
 PHY budgets alone. The partition is not rebuilt. Its abstract, timing views and
 GDS are the base's, and before the ECO runs each is checked against the hash
-of the file that the base top was built with. The ECO revision's hand-off files are given by its sign-off run.
+of the file that the base top was built with. ``make -f eco/eco.mk
+eco-handoff``, which ``make signoff`` runs, collects the files in
+``build/handoff/alavus_xbar_eco/`` under the top's name (``alavus_xbar.gds``,
+``alavus_xbar.lef``, the three timing views, ``alavus_xbar.v``,
+``alavus_xbar.spef``, ``alavus_xbar.pins``, ``alavus_xbar.odb`` and
+``constraints/``). A chip run of the ECO revision takes the partition's files
+from ``build/handoff/lane_quad/``, the same as for the base. On the release
+build the ECO revision's pin order file lists 332 pins on the east edge, 332
+on the north, 664 on the south and 163 on the west.
 
 SRAM models
 -----------

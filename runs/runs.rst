@@ -204,6 +204,16 @@ FF.
      - 0
      - 23,350
      - 112,700 die
+   * - `Release 1.0 build`_
+     - alavus_xbar_eco
+     - clean-checkout GDS, release sign-off (PASS)
+     - +16.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 24,464
+     - 112,700 die
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst

@@ -12,22 +12,23 @@ ASAP7 at 1.0 GHz as one partition, `lane_quad`, placed four times, and a top,
 
 ![alavus_xbar after finishing](doc/images/alavus_xbar_final.png)
 
-The base design is released at both levels: on the build that
+Release 1.0 covers both revisions. On the build that
 `make signoff THREADS=8` made from a clean checkout, `signoff run --release`
-ends in SIGNOFF PASS for `lane_quad` (29 passed) and `alavus_xbar`
-(30 passed), with the figures of the signed-off build below (run records,
-Release 1.0 build; the build ran from commit 337376f, its base stages'
-inputs unchanged to a3bf08b). Every one of the project's own checks passed
-on the signed-off build's final netlists: flat timing and skew across the
-hierarchy, Vt mix, utilization, channels, the scan flush of all 20 chains and
-the reset simulations; on the release build both levels' scan flush and
-reset simulation have passed again. The RTL is frozen at commit 1348e2a with
-both outlines.
-The ECO revision is not signed off or released. On its third routed run
-`electrical` was open on slew at 11 pins and on one moved input without a
-port buffer (run records, ECO revision trial). Its script now keeps every
-untouched net's wires in the rounds on the extracted wires and buffers every
-moved input; that script has not finished a routed run yet.
+ends in SIGNOFF PASS for `lane_quad` (29 passed), `alavus_xbar` (30 passed)
+and the ECO revision `alavus_xbar_eco` (31 passed) (run records, Release 1.0
+build). The base stages ran from commit 337376f, whose base inputs are
+unchanged to the current commit. The ECO revision's stages up to its first
+route ran in the same clone before its move to ddbe627, and its rounds and
+later stages from ddbe627; the stamps show that the ECO scripts and sources
+that they read are those of ddbe627. The base levels' figures equal those of the signed-off build below.
+Every one of the project's own checks passed on the signed-off build's final
+netlists: flat timing and skew across the hierarchy, Vt mix, utilization,
+channels, the scan flush of all 20 chains and the reset simulations. On the
+release build both revisions' scan flush and reset simulation pass again, and
+so do the ECO revision's physical checks. The RTL is frozen at commit 1348e2a
+with both outlines.
+
+![alavus_xbar_eco after finishing, release build](doc/images/alavus_xbar_eco_final.png)
 
 ## Targets
 
@@ -57,6 +58,21 @@ The one surviving partition mutant inverts bit 23 of a 32-bit event
 counter's saturation test. No test within the bench's budget reaches it: the
 counter can only be cleared, and it needs 4,286,578,688 events at most one a
 cycle (about 79 hours of simulation) before the mutant shows.
+
+The ECO revision's targets, on the release build (run records, Release 1.0
+build), with its whole sign-off run and `check-physical` with its arguments
+from `make signoff`:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Moved pins | 332 `phy_b_target_*` on the east edge, south of the keep-out, in the base's order | east edge M4, y 185.628 to 249.180 um; `frozen` passes with 332 changes allowed to pins and pin order | ECO release sign-off |
+| Core clock, PHY ports at 520 ps | 1.0 GHz | +16.3 ps; flat +5.2 ps | ECO release sign-off, `check-flat-timing` |
+| Hold, FF | no violation | +5.8 ps; flat +3.9 ps in `func`, +4.9 ps in `shift` | ECO release sign-off, `check-flat-timing` |
+| Top cells added or moved | at most 5% of 23,350, 1,167 | 1,114 added, 0 moved | ECO release sign-off, goal |
+| Clock tree | no clock cell added, moved or resized | `frozen` `clock_tree` passes; the only changes are the 332 stage flops on existing leaves | ECO release sign-off |
+| Rx to Tx latency | at most 24 cycles | 24 (patched RTL) | ECO release sign-off, bench |
+| Skew across the hierarchy | at most 100 ps | 80.0 ps at SS, 61.1 ps at FF over 41,334 sinks | `check-skew` |
+| Static IR drop, top | 1.5% | 0.85% VDD, 0.82% VSS | ECO release sign-off |
 
 ## Layout
 
@@ -94,9 +110,12 @@ the sources and bench of the ECO revision's patched copy.
 
 Each stage runs on its own. The `eco` stage repairs slew, capacitance and
 fanout by resizing drivers, and hold by delay cells, on the routed database
-with extracted wires, or passes it on when nothing is over its limits. `make signoff` builds both levels to GDS from a clean checkout, runs
-the whole sign-off on each, and then runs the project's own scan, reset and
-physical checks on the final netlists:
+with extracted wires, or passes it on when nothing is over its limits.
+`make signoff` builds both levels and the ECO revision to GDS from a clean
+checkout, with their hand-off files, runs the whole sign-off on each, and
+then runs the project's own scan, reset and physical checks on the final
+netlists. `make signoff SIGNOFF_FLAGS=--release` makes the sign-off runs
+release runs:
 
     make synth|floorplan|pdn|gpl|place|cts|route|eco|final DESIGN=lane_quad|alavus_xbar
     make views|handoff DESIGN=lane_quad|alavus_xbar
@@ -125,8 +144,9 @@ is left on the routed revision's extracted wires and routes it again. The
 rules build the base first, then the patched sources and their synthesis,
 check the partition's abstract, timing views and GDS against the hashes of
 the files that the base top was built with, and then run the physical ECO
-with its route, the round on the extracted wires, the finishing stage, the
-views and the hand-off in `build/handoff/alavus_xbar_eco/`.
+with its first route, up to three rounds on the extracted wires (each routes
+only the nets on its own new cells and keeps every other wire), the finishing
+stage, the views and the hand-off in `build/handoff/alavus_xbar_eco/`.
 `make -f eco/eco.mk eco-frozen-bad-input` shows the partition check failing
 on a changed hash. Its sign-off configuration is
 `signoff/alavus_xbar_eco.toml`:
@@ -143,24 +163,24 @@ a 48 GB machine.
 
 ## Open
 
-The base's `signoff/pending` holds no row, and both base levels pass
-`signoff run --release` on the clean-checkout build (run records, Release
-1.0 build). The ECO revision's third routed run on the closed base, with a
-round on its extracted wires (`alavus_xbar_eco`, SIGNOFF FAIL, run records,
-ECO revision trial), passed 27 checks, gate simulation and every slack item
-among them (setup +21.8 ps, hold +12.2 ps, 1,112 cells added of 1,167).
-Open in `signoff/pending`: slew over 320 ps on 11 pins at SS, up to 458 ps,
-on long ECO wires that the round's new global route put on M2 and M3, and one
-moved input, `phy_b_target_rx_valid[2]`, that met its reset gate without a
-buffer. The script now buffers every moved input, and its rounds on the
-extracted wires route only the nets on their new cells and keep every other
-wire (specification, Repair on extracted wires); it has not finished a routed
-run. On the third run's final netlist the scan flush passed on all 20 chains
-(41,412 flops), the reset simulation passed, and so did the physical checks
-(flat setup +10.5 ps at SS, hold +3.9 ps in `func` and +4.9 ps in `shift` at
-FF, skew 81.1 ps at SS). The ECO revision's build from the clean checkout,
-its release run, its own checks and its hand-off files have not run. The
-cell count is above the hand-off sheet's estimate of 116,000 placed cells,
-for the reasons in the specification, Sizing. Sign-off is the installed `signoff` command; the project's own
-scripts cover only the scan flush, the reset simulation and the targets that
-it does not measure.
+`signoff/pending` holds no row. Both revisions pass `signoff run --release`
+at every level on the clean-checkout build (run records, Release 1.0 build).
+Listed weaknesses:
+
+- In the ECO revision four partition input pins of `u_quad_b_target`
+  (`xbar_tx_cmd[64]`, `xbar_tx_word[114]`, `xbar_tx_word[99]`,
+  `xbar_tx_cmd[45]`) read 323.8 to 333.4 ps of slew at SS in the ECO
+  script's own report, over the cells' 320 ps. They are base nets that the
+  first ECO route routes again, and the rounds on the extracted wires repair
+  only the ECO's own nets. Sign-off does not judge partition inputs at the
+  top, because the partition's timing view gives them no limit; the flat
+  timing check times the paths through them and passes.
+- The fakeram macros have typical views only, so SRAM paths at SS and FF,
+  SRAM power and the static drop near the SRAMs are estimates (integration
+  notes, SRAM models).
+- The one surviving partition mutant above.
+
+The cell count is above the hand-off sheet's estimate of 116,000 placed
+cells, for the reasons in the specification, Sizing. Sign-off is the installed
+`signoff` command; the project's own scripts cover only the scan flush, the
+reset simulation and the targets that it does not measure.
