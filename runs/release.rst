@@ -149,22 +149,26 @@ and the reset simulation with 0 failures. The same command with
 804, 804, 804 and 96 shifts) with 0 failures, and the reset simulation with 0
 failures.
 
-In the second session ``make signoff`` runs the same checks again after the
+In the second session ``make signoff`` ran the checks again after the
 sign-off runs, then ``check-physical`` on both revisions and
-``eco-frozen-bad-input``. Its partition step passed again with the same
-counts. The steps after it were running when this record was written.
+``eco-frozen-bad-input``, and ended with "sign-off steps failed: 0" (runs/reports,
+release build own checks):
 
-The ECO revision's checks were also run by hand on this build while
-``make signoff`` ran its sign-off runs, with the arguments that ``make
-signoff`` gives them and output folders of their own:
-
+- partition scan flush and reset simulation: passed again with the same
+  counts;
+- top scan flush and reset simulation: passed again with the same counts;
+- ``check-physical`` on the base: flat setup +4.0 ps at SS and hold +3.9 ps at
+  FF in ``func``, +8,691.7 ps and +4.9 ps in ``shift``; ``clk_core`` skew
+  77.1 ps at SS and 56.8 ps at FF over 41,002 sinks; SLVT 0.4% of the top's
+  23,350 cells and 0.8% of the chip; partition utilization 51.6%; both
+  channels 10.15 um. These equal the closure pass's figures;
 - ``make -f checks/checks.mk check-scan-flush check-reset-sim`` with
   ``DESIGN_BUILD=build/alavus_xbar_eco``, the ECO's stitch report and
   constraints: all 2,840 top scan flops (the base's 2,508 and the 332 stage
   flops) and all 9,643 partition flops on the chains, every partition chain
   on a chain of the top, all 20 chains flushed (chains 16 to 19 after 804,
   836, 1,104 and 96 shifts) with 0 failures, and the reset simulation with 0
-  failures.
+  failures;
 - ``make -f checks/physical/physical.mk check-physical`` with
   ``TOP_BUILD=build/alavus_xbar_eco`` and the ECO's constraints: flat setup
   +5.2 ps at SS and hold +3.9 ps at FF in ``func``, +8,692.1 ps and +4.9 ps in
@@ -172,4 +176,21 @@ signoff`` gives them and output folders of their own:
   (``phy_a_target_rx_data[128]`` into ``u_quad_a_target``); ``clk_core`` skew
   80.0 ps at SS and 61.1 ps at FF over 41,334 sinks, ``clk_axi`` 3.0 ps and
   2.7 ps; SLVT 0.4% of the top's 24,464 cells and 0.8% of the chip;
-  partition utilization 51.6% and both channels 10.15 um.
+  partition utilization 51.6% and both channels 10.15 um;
+- ``eco-frozen-bad-input``: the frozen partition check failed on the changed
+  hash of ``build/lane_quad/final.gds``, as it must.
+
+The ECO revision's scan flush, reset simulation and physical checks had also
+been run by hand on this build while ``make signoff`` ran its sign-off runs,
+with the same arguments and output folders of their own, and gave the same
+figures.
+
+Hand-off
+--------
+
+``make signoff`` wrote ``build/handoff/lane_quad/``, ``build/handoff/alavus_xbar/``
+and ``build/handoff/alavus_xbar_eco/`` on this build: each holds the GDS, LEF
+abstract, the timing views at SS, TT and FF, netlist, SPEF, constraints, pin
+order and final database. The ECO revision's pin order lists 332 pins on the
+east edge, 332 on the north, 664 on the south and 163 on the west; the
+base's, 664 on the north and south and 163 on the west.

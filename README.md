@@ -24,8 +24,9 @@ that they read are those of ddbe627. The base levels' figures equal those of the
 Every one of the project's own checks passed on the signed-off build's final
 netlists: flat timing and skew across the hierarchy, Vt mix, utilization,
 channels, the scan flush of all 20 chains and the reset simulations. On the
-release build both revisions' scan flush and reset simulation pass again, and
-so do the ECO revision's physical checks. The RTL is frozen at commit 1348e2a
+release build every step of `make signoff` passed: both revisions' scan
+flush, reset simulation and physical checks, and the frozen partition check's
+failure on a changed hash. The RTL is frozen at commit 1348e2a
 with both outlines.
 
 ![alavus_xbar_eco after finishing, release build](doc/images/alavus_xbar_eco_final.png)
