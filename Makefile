@@ -32,7 +32,7 @@ define openroad
 	echo "$(1) $$(($$(date +%s) - start)) s at $(THREADS) threads" > $(BUILD)/logs/$(1).runtime
 endef
 
-.PHONY: synth floorplan pdn gpl place cts route eco final views handoff check check-bad-input image ci signoff FORCE
+.PHONY: synth floorplan pdn gpl place cts route eco final views handoff check check-bad-input image ci signoff signoff-tools FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -102,7 +102,7 @@ $(BUILD)/stamps/route: $(BUILD)/7_global_route.odb FORCE
 
 $(BUILD)/stamps/eco: $(BUILD)/7_route.odb FORCE
 	@$(STAMP) $@ "TIMING,CLOCK TREE,DETAILED ROUTE,ECO" $(SETTINGS) $< $(SDC_FILES) $(LOAD) \
-	  flow/scripts/eco.tcl flow/scripts/stage_report.tcl flow/scripts/supply_check.tcl
+	  flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/stage_report.tcl flow/scripts/supply_check.tcl
 
 $(BUILD)/stamps/final: $(BUILD)/7_eco.odb $(PARTITION_LAYOUT) FORCE
 	@$(STAMP) $@ "TIMING,CLOCK TREE,FINISHING" $(SETTINGS) $< $(PARTITION_LAYOUT) $(SDC_FILES) $(LOAD) \
@@ -144,9 +144,12 @@ $(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route
 	$(call openroad,7_route,flow/scripts/detail_route.tcl)
 
-# The ECO stage repairs the hold misses that the extracted wires show, on the
-# routed database, and routes its buffers. With none, it passes the database on.
+# The ECO stage repairs the hold misses and the design rule violations that
+# the extracted wires show, on the routed database, and routes only the nets
+# that it changes. With nothing to repair, it passes the database on. The
+# wires are extracted in a session of their own first.
 $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
+	$(call openroad,7_eco_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=7_route)
 	$(call openroad,7_eco,flow/scripts/eco.tcl)
 
 # The final stage fills the rows, writes the netlist, the GDS and the
@@ -215,7 +218,18 @@ ECO_CHECK_ARGUMENTS := DESIGN=alavus_xbar NETLIST_STAGE=final DESIGN_BUILD=build
   CHECK_OUT=build/checks/alavus_xbar_eco
 ECO_PHYSICAL_ARGUMENTS := TOP_BUILD=build/alavus_xbar_eco TOP_CONSTRAINTS=constraints/alavus_xbar_eco \
   PHYSICAL_OUT=build/physical_eco
-signoff:
+# Every tool that a step below calls is looked for first, so that a build on a
+# new machine cannot stop hours in for want of one.
+SIGNOFF_TOOLS := yosys openroad sta klayout xvfb-run verilator iverilog vvp python3 signoff patch sha256sum awk sed
+
+signoff-tools:
+	@missing=0; \
+	for tool in $(SIGNOFF_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "make signoff needs $$tool, which is not on PATH"; missing=1; }; \
+	done; \
+	test $$missing -eq 0
+
+signoff: signoff-tools
 	$(MAKE) final DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 	$(MAKE) views DESIGN=$(PARTITION) SDC=$(PARTITION_SDC)
 	$(MAKE) final DESIGN=alavus_xbar SDC=constraints/alavus_xbar/func.sdc
@@ -234,6 +248,9 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== failed: make $$step"; }; \
 	done; \
 	echo "sign-off steps failed: $$failed"; \
+	for design in $(PARTITION) alavus_xbar alavus_xbar_eco; do \
+	  echo "$$design: $$(tail -n 1 build/signoff/$$design.log 2>/dev/null || echo 'no sign-off log')"; \
+	done; \
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION

@@ -517,6 +517,32 @@ At the top, the PHY ports are budgeted at 420 ps (520 ps at the ECO) and the
 AXI4-Lite and status ports at 800 ps, against the mean clock arrival at the
 registers.
 
+Design rules
+~~~~~~~~~~~~
+
+Every level's constraints, in both modes and both revisions, set the slew and
+fanout limits over the whole design, and sign-off holds the constraints to
+them. Capacitance keeps the ASAP7 Liberty's limits on each cell's output.
+
+==============  =======  ==========================================================
+Rule            Limit    Reason
+==============  =======  ==========================================================
+max transition  320 ps   the ASAP7 cells' own limit (Liberty's max_transition). Set
+                         over the design, it also reaches pins whose Liberty gives
+                         none: the SRAMs' pins, the ports, and at the top the
+                         partitions' input pins, whose timing views carry it too
+max fanout      80       the slew repair leaves at most 71 loads on a net (a
+                         BUFx6f ahead of a register bank, or a lane's synchronous
+                         reset), and the clock and scan-enable trees hold at most
+                         20 sinks on a leaf; 80 bounds each of them, and the
+                         flow's repair buffers any net that grows past it
+==============  =======  ==========================================================
+
+The flow repairs to tighter limits where the wires are still estimates:
+slew and capacitance with the margins under Implementation margins, and the
+ECO stage to 288 ps on the extracted wires. A net over the fanout limit after
+routing stops the ECO stage, since resizing does not mend fanout.
+
 Floorplan
 ---------
 
@@ -632,8 +658,8 @@ slew (ECO stage)         288 ps       288 ps       10% under the cells' 320 ps, 
 tree balance offset      none         -15 ps       routed, flat timing read the top's registers 18 ps
                                                    and the partitions' 2.5 ps later than the tree's
                                                    estimate (closure pass)
-hold at FF (ECO stage)   1 ps         3 ps         an ECO routes the whole level again, which takes
-                                                   73 min in the partition
+hold at FF (ECO stage)   1 ps         3 ps         on extracted wires; the ECO stage routes only the
+                                                   nets that it changes, and keeps every other wire
 =======================  ===========  ===========  ===================================================
 
 Hold repair uses HB1xp67 only. Its delay at FF is 90% of a BUFx2's in 80% of

@@ -137,7 +137,7 @@ $(ECO_BUILD)/stamps/eco_extracted: $(ECO_BUILD)/7_eco_route.odb $(ECO_BUILD)/7_e
 # Rounds run until one finds nothing to repair, and then writes no database,
 # or until ECO_ROUNDS have run. The last database written is the route's
 # result. Each round's log, output and run time go to files of its own.
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 4
 $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.spef &: $(ECO_BUILD)/stamps/eco_extracted
 	@mkdir -p $(ECO_BUILD)/logs
 	@rm -f $(ECO_BUILD)/7_eco_round*

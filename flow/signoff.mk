@@ -21,7 +21,7 @@ define verdict
 tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)\b' || { echo "$(1) ends with: $$(tail -n 1 $(1))"; exit 1; }
 endef
 
-.PHONY: ci-signoff signoff-lock signoff-function signoff-whole
+.PHONY: ci-signoff signoff-lock signoff-function signoff-whole signoff-verdict-bad-input
 
 # CI
 # The source and bench runs of both levels and of the ECO revision's patched
@@ -29,7 +29,7 @@ endef
 # the time.
 FUNCTION_CORES ?= 5
 FUNCTION_DESIGNS := $(DESIGNS) alavus_xbar_eco
-ci_steps := lock function $(foreach design,$(DESIGNS),early-$(design))
+ci_steps := lock function $(foreach design,$(DESIGNS),early-$(design)) verdict-bad-input
 
 signoff-function:
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-sources
@@ -73,8 +73,9 @@ signoff-early-%:
 
 # WHOLE RUNS
 # The partition's run comes first, since the top's levels check reads it from
-# build/signoff/lane_quad, and the ECO revision's last. All three are run, and a
-# FAIL or ERROR in any fails the target.
+# build/signoff/lane_quad, and the ECO revision's last. All three are run, each
+# level's verdict is printed, and the target fails unless every level ends with
+# SIGNOFF PASS: OPEN, PARTIAL, FAIL and ERROR each fail it.
 WHOLE_DESIGNS := $(DESIGNS) alavus_xbar_eco
 
 SIGNOFF_WHOLE_OUT ?= build/signoff
@@ -87,9 +88,23 @@ signoff-whole:
 		echo "=== signoff $$design"; \
 		$(MAKE) --no-print-directory -f flow/signoff.mk signoff-whole-$$design || failed=$$((failed + 1)); \
 	done; \
+	for design in $(WHOLE_DESIGNS); do \
+		echo "$$design: $$(tail -n 1 $(SIGNOFF_WHOLE_OUT)/$$design.log 2>/dev/null || echo 'no sign-off log')"; \
+	done; \
 	test $$failed -eq 0
 
 signoff-whole-%:
 	@mkdir -p $(SIGNOFF_WHOLE_OUT)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_WHOLE_OUT)/$* 2>&1 | tee $(SIGNOFF_WHOLE_OUT)/$*.log
-	@tail -n 1 $(SIGNOFF_WHOLE_OUT)/$*.log | grep -Eq '^SIGNOFF (PASS|OPEN)\b' || { echo "$(SIGNOFF_WHOLE_OUT)/$*.log ends with: $$(tail -n 1 $(SIGNOFF_WHOLE_OUT)/$*.log)"; exit 1; }
+	@$(call pass_verdict,$(SIGNOFF_WHOLE_OUT)/$*.log)
+
+# A whole run passes only with SIGNOFF PASS on its last line.
+define pass_verdict
+tail -n 1 $(1) | grep -Eq '^SIGNOFF PASS\b' || { echo "$(1) ends with: $$(tail -n 1 $(1))"; exit 1; }
+endef
+
+# The whole-run rule must refuse a run that ends open, whose exit is 0.
+signoff-verdict-bad-input:
+	@out=$$($(call pass_verdict,tests/cases/signoff_open.log) 2>&1) && { echo "the whole-run verdict passed SIGNOFF OPEN"; exit 1; }; \
+	echo "$$out" | grep -q 'ends with: SIGNOFF OPEN' || { echo "the whole-run verdict failed for another reason: $$out"; exit 1; }; \
+	echo "the whole-run verdict refuses tests/cases/signoff_open.log: $$out"

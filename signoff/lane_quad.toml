@@ -75,3 +75,9 @@ input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# DESIGN RULES
+# Every mode's constraints set both over the whole design, and sign-off holds the SDC to them.
+[timing]
+max_slew_ns = 0.32
+max_fanout = 80

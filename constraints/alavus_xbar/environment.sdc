@@ -17,3 +17,11 @@ if {![info exists timing_view] || !$timing_view} {
 
 # LOADS
 set_load 5 [all_outputs]
+
+# DESIGN RULES
+# Slew: 320 ps, the ASAP7 cells' own limit, set over the whole design so that the partitions' input pins and the
+# memories' pins, whose Liberty has none, are judged at this level too.
+# Fanout: 80, the partition's limit, for the same reasons: it bounds what the slew repair and the clock, reset and
+# scan-enable trees leave on a net, and repair buffers any net that grows past it.
+set_max_transition 320 [current_design]
+set_max_fanout 80 [current_design]

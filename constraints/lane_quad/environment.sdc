@@ -21,3 +21,13 @@ if {![info exists timing_view] || !$timing_view} {
 # 5 fF is a repeater's input and about 25 um of wire, since the top takes every output into a register or a
 # repeater near the pin.
 set_load 5 [all_outputs]
+
+# DESIGN RULES
+# Slew: 320 ps, the ASAP7 cells' own limit, set over the whole design so that pins whose Liberty has none (the
+# memories' and the ports) are judged too. The timing views carry it on every input pin, and the top's constraints
+# set it over the top, which judges these pins in place.
+# Fanout: 80. The slew repair leaves at most 68 loads on a net (a BUFx6f before a register bank, and the INVx8 of a
+# lane's synchronous reset), and the clock and scan-enable trees' clusters hold at most 20; 80 bounds all of them,
+# and repair buffers any net that grows past it.
+set_max_transition 320 [current_design]
+set_max_fanout 80 [current_design]

@@ -6,16 +6,21 @@ set reports $build_dir/reports
 
 # EXTRACTED PARASITICS
 # Each corner reads the extracted wires on its own, since a single read leaves
-# the fast corner's hold a few ps off sign-off's.
+# the fast corner's hold a few ps off sign-off's. The routed wires come from
+# the extraction session before this one (extract.tcl); this session extracts
+# only once its own route is written.
 define_process_corner -ext_model_index 0 X
-proc read_extracted {spef} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $spef
+proc read_spef_corners {spef} {
   foreach corner $::timing_corners {
     read_spef -corner $corner $spef
   }
 }
-read_extracted $build_dir/7_eco.spef
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef_corners $spef
+}
+read_spef_corners $build_dir/7_route.spef
 set report_stage 7_eco_before
 source flow/scripts/stage_report.tcl
 
@@ -27,13 +32,14 @@ set report [open $reports/7_eco.rpt w]
 puts $report [format "before  setup %8.2f ps  hold %8.2f ps" $setup_before $hold_before]
 
 # ELECTRICAL CHECK
-# The flow repairs slew on estimated wires. On the routed top, grant wires of
-# 90 um from an INVx1 read 327 ps against the cells' 320 ps, and partition
-# inputs up to 392 ps, so the extracted design is held to a slew limit
-# below the cells' own.
+# The constraints hold every pin to the cells' 320 ps. The flow repairs slew on
+# estimated wires; on the routed top, grant wires of 90 um from an INVx1 read
+# 327 ps, and partition inputs up to 392 ps, so the extracted design is held to
+# a slew limit below the cells' own. Resizing mends slew and capacitance, not
+# fanout: repair before routing buffers every net over the constraints'
+# fanout limit, and a net still over it here stops the stage.
 set_max_transition $eco_slew_limit [current_design]
-proc electrical_violators {} {
-  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+proc check_lines {text} {
   set pins {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
@@ -43,6 +49,20 @@ proc electrical_violators {} {
     }
   }
   return [lsort -unique $pins]
+}
+proc electrical_violators {} {
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  return [check_lines $text]
+}
+proc fanout_violators {} {
+  tee -quiet -variable text {report_check_types -max_fanout -violators}
+  return [check_lines $text]
+}
+set fanout_before [fanout_violators]
+puts $report "fanout violators  [llength $fanout_before]"
+if {[llength $fanout_before] > 0} {
+  close $report
+  error "[llength $fanout_before] drivers are over the fanout limit after routing: [lrange $fanout_before 0 9]"
 }
 set violators_before [electrical_violators]
 puts $report "electrical violators  [llength $violators_before]"
@@ -72,6 +92,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend routed_cells $inst
   }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -162,39 +186,89 @@ foreach inst $routed_cells {
   $inst setPlacementStatus PLACED
 }
 
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    incr changed
+# NETS TO ROUTE AGAIN
+# A net is routed again where its pins changed, or where a cell on it is new,
+# resized or moved. Every other net keeps its wires and guides, as in the ECO
+# revision's rounds on the extracted wires: on the partition, routing every
+# net again for one delay cell took as long as the detailed route itself.
+set edited_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
+      [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    dict set edited_cells $name $inst
   }
 }
+set route_nets [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set route_nets $name $net
+  }
+}
+set changed [dict size $route_nets]
+dict for {name inst} $edited_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set route_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $route_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set rerouted [dict size $route_nets]
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-# With the wires of unchanged nets kept, the detailed router counted 680,000
-# violations halfway through its first pass on the top. Every signal wire is
-# therefore removed, and the router follows the guides, which differ only on
-# the changed nets.
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# The detailed router routes the destroyed nets among the kept wires. It can
+# stop on a pin that it finds no access to (DRT-1231), also on nets that were
+# not touched, or leave violations among the kept wires; every signal wire is
+# then destroyed, and the router routes the whole level again on the kept
+# guides, as the stage did before it kept wires.
+proc route_violations {file} {
+  if {![file exists $file]} {
+    return 0
   }
-}
-detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-
-set violations 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-  set drc [open $reports/7_eco_drc.rpt]
-  set violations [regexp -all {violation type:} [read $drc]]
+  set drc [open $file]
+  set count [regexp -all {violation type:} [read $drc]]
   close $drc
+  return $count
 }
+set drc_file $reports/7_eco_drc.rpt
+file delete $drc_file
+set kept_route_failure ""
+if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1} message]} {
+  set kept_route_failure "the detailed route stopped ($message)"
+} elseif {![design_is_routed] || [route_violations $drc_file] > 0} {
+  set kept_route_failure "the detailed route left [route_violations $drc_file] violations or unrouted nets"
+}
+if {$kept_route_failure ne ""} {
+  puts $report "$kept_route_failure among the kept wires; every signal wire is routed again on its guides"
+  if {[file exists $drc_file]} {
+    file rename -force $drc_file $reports/7_eco_kept_wires_drc.rpt
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  detailed_route -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1
+}
+set violations [route_violations $drc_file]
 puts $report "nets with changed pins  $changed"
+puts $report "cells new, resized or moved  [dict size $edited_cells]"
 puts $report "nets routed again  $rerouted"
 puts $report "detailed route violations  $violations"
 if {$violations > 0} {

@@ -21,6 +21,12 @@
 # global_route -start_incremental and -end_incremental, destroys only their
 # wires, and the detailed router routes them among the others.
 # Sign-off read the base ECO stage's extracted slews to 0.1 ps.
+#
+# The first route routes every base net again too, and at release 1.0 four
+# partition input pins on base nets came out at 324 to 333 ps at SS, which
+# the rounds then left alone. A round therefore repairs every signal net over
+# the ECO stage's limit, base nets included; the clock tree is frozen, so a
+# clock net over it stops the round.
 source flow/settings/alavus_xbar_eco.tcl
 set round $::env(ECO_ROUND)
 if {![string is integer -strict $round] || $round < 1} {
@@ -98,13 +104,26 @@ foreach corner $timing_corners {
 # The port budgets count from the mean clock arrival on these wires.
 read_constraints
 set eco [eco_nets]
-set extracted_nets [dict filter [electrical_violators $eco_slew_limit] script {name net} {dict exists $eco $name}]
+set extracted_all [electrical_violators $eco_slew_limit]
+set extracted_nets [dict filter $extracted_all script {name net} {expr {[$net getSigType] eq "SIGNAL"}}]
+set extracted_clock [dict keys [dict remove $extracted_all {*}[dict keys $extracted_nets]]]
+set extracted_base [dict size [dict filter $extracted_nets script {name net} {expr {![dict exists $eco $name]}}]]
+set extracted_fanout [fanout_violators]
 unset_case_analysis [get_ports scan_en]
 set extracted_hold [stage_hold_pins $revision_extracted_hold_margins]
 set_case_analysis 0 [get_ports scan_en]
 set report [open $report_file a]
-puts $report [format "round %d: ECO nets over %3d ps            %6d" $round $eco_slew_limit [dict size $extracted_nets]]
+puts $report [format "round %d: nets over %3d ps                %6d" $round $eco_slew_limit [dict size $extracted_nets]]
+puts $report [format "  of them base nets                       %6d" $extracted_base]
 dict for {name net} $extracted_nets {
+  puts $report "  $name[expr {[dict exists $eco $name] ? {} : { (base)}}]"
+}
+puts $report [format "round %d: clock nets over %3d ps          %6d" $round $eco_slew_limit [llength $extracted_clock]]
+foreach name $extracted_clock {
+  puts $report "  $name"
+}
+puts $report [format "round %d: drivers over the fanout limit   %6d" $round [llength $extracted_fanout]]
+foreach name $extracted_fanout {
   puts $report "  $name"
 }
 puts $report [format "round %d: stage endpoints below margin    %6d" $round [llength $extracted_hold]]
@@ -112,6 +131,10 @@ foreach pin $extracted_hold {
   puts $report "  [get_full_name $pin]"
 }
 close $report
+if {[llength $extracted_clock] > 0 || [llength $extracted_fanout] > 0} {
+  error "round $round finds clock nets over the slew limit or drivers over the fanout limit, which it cannot repair;\
+    $report_file lists them"
+}
 # With nothing to repair the round writes no database, and eco/eco.mk takes
 # the one before.
 if {[dict size $extracted_nets] == 0 && [llength $extracted_hold] == 0} {
@@ -291,13 +314,12 @@ foreach corner $timing_corners {
 }
 read_constraints
 write_timing $reports/eco_round${round}_timing.rpt
-set eco [eco_nets]
-set over_after [dict filter [electrical_violators $revision_slew_limit] script {name net} {dict exists $eco $name}]
+set over_after [electrical_violators $revision_slew_limit]
 unset_case_analysis [get_ports scan_en]
 set hold_after [stage_hold_pins {slow 0 fast 0}]
 set_case_analysis 0 [get_ports scan_en]
 set report [open $report_file a]
-puts $report [format "round %d route: ECO nets over %3d ps      %6d" $round $revision_slew_limit [dict size $over_after]]
+puts $report [format "round %d route: nets over %3d ps          %6d" $round $revision_slew_limit [dict size $over_after]]
 dict for {name net} $over_after {
   puts $report "  $name"
 }

@@ -62,6 +62,7 @@ proc electrical_violators {limit} {
   set_max_transition $::revision_slew_limit [current_design]
   set nets [dict create]
   set block [ord::get_db_block]
+  violator_lines $text
   foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
     set port [$block findBTerm $name]
     if {$port ne "NULL"} {
@@ -74,6 +75,26 @@ proc electrical_violators {limit} {
     dict set nets [$net getName] $net
   }
   return $nets
+}
+
+# The pins on the violators' lines of a check_types report. A line that names
+# a violation in another form stops the script, since it would go uncounted.
+proc violator_lines {text} {
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "unparsed electrical report line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Drivers over the constraints' fanout limit
+proc fanout_violators {} {
+  tee -quiet -variable text {report_check_types -max_fanout -violators}
+  violator_lines $text
 }
 
 # Names for the count
@@ -185,12 +206,35 @@ proc split_net {name net} {
     $repeater setPlacementStatus PLACED
     return
   }
-  set to {0 0}
-  foreach iterm $loads {
-    lassign [center [$iterm getInst]] x y
-    set to [list [expr {[lindex $to 0] + $x / [llength $loads]}] [expr {[lindex $to 1] + $y / [llength $loads]}]]
+  # A base net that the first route routed again has no load of the
+  # revision's: its repeater stands halfway to its loads and takes them all.
+  set base_net [expr {[dict exists $base_loads $name] && [llength $loads] == 0}]
+  if {$base_net} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$from eq ""} {
+      set from [center [lindex [[lindex [$net getBTerms] 0] getBPins] 0]]
+    }
   }
-  if {[dict exists $base_loads $name]} {
+  # A base net's loads stand where its pins are, a partition's pin on the
+  # partition's edge, and its output port counts as one of them.
+  set places [lmap iterm $loads {center [$iterm getInst]}]
+  if {$base_net} {
+    set places [lmap iterm $loads {center [expr {[[$iterm getInst] getMaster] isBlock] ? $iterm : [$iterm getInst]}]}]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend places [center [lindex [$bterm getBPins] 0]]
+      }
+    }
+  }
+  if {[llength $places] == 0} {
+    error "$name has no load to split the net towards"
+  }
+  set to {0 0}
+  foreach place $places {
+    lassign $place x y
+    set to [list [expr {[lindex $to 0] + $x / [llength $places]}] [expr {[lindex $to 1] + $y / [llength $places]}]]
+  }
+  if {[dict exists $base_loads $name] && !$base_net} {
     set location [lmap value $to {expr {$value / double($dbu)}}]
     set pins {}
     foreach iterm $loads {
