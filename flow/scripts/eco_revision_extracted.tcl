@@ -24,9 +24,12 @@
 #
 # The first route routes every base net again too, and at release 1.0 four
 # partition input pins on base nets came out at 324 to 333 ps at SS, which
-# the rounds then left alone. A round therefore repairs every signal net over
-# the ECO stage's limit, base nets included; the clock tree is frozen, so a
-# clock net over it stops the round.
+# the rounds then left alone. A round therefore also repairs every base net
+# over the cells' 320 ps, and the base nets between the ECO stage's limit and
+# 320 ps, worst first, as far as the cell limit allows with the reserve kept
+# for later rounds' delay cells. The clock tree is frozen, so a clock net over
+# the ECO stage's limit stops the round, as does a driver over the fanout
+# limit, which a repeater ahead of all its loads would not mend.
 source flow/settings/alavus_xbar_eco.tcl
 set round $::env(ECO_ROUND)
 if {![string is integer -strict $round] || $round < 1} {
@@ -104,17 +107,38 @@ foreach corner $timing_corners {
 # The port budgets count from the mean clock arrival on these wires.
 read_constraints
 set eco [eco_nets]
-set extracted_all [electrical_violators $eco_slew_limit]
-set extracted_nets [dict filter $extracted_all script {name net} {expr {[$net getSigType] eq "SIGNAL"}}]
-set extracted_clock [dict keys [dict remove $extracted_all {*}[dict keys $extracted_nets]]]
-set extracted_base [dict size [dict filter $extracted_nets script {name net} {expr {![dict exists $eco $name]}}]]
-set extracted_fanout [fanout_violators]
 unset_case_analysis [get_ports scan_en]
 set extracted_hold [stage_hold_pins $revision_extracted_hold_margins]
 set_case_analysis 0 [get_ports scan_en]
+set over_limit [electrical_violators $revision_slew_limit]
+set over_margin [electrical_violators $eco_slew_limit]
+set margin_slack $violator_slack
+set signal_nets [dict filter $over_margin script {name net} {expr {[$net getSigType] eq "SIGNAL"}}]
+set extracted_clock [dict keys [dict remove $over_margin {*}[dict keys $signal_nets]]]
+set extracted_nets [dict filter $signal_nets script {name net} {
+  expr {[dict exists $eco $name] || [dict exists $over_limit $name]}
+}]
+set room [expr {$cell_limit - [dict size $new_cells] - [dict size $extracted_nets] - [llength $extracted_hold]
+  - $revision_cell_reserve}]
+set base_between [lsort -real -index 1 [lmap name [dict keys [dict remove $signal_nets {*}[dict keys $extracted_nets]]] {
+  list $name [dict get $margin_slack $name]
+}]]
+set base_left 0
+foreach entry $base_between {
+  set name [lindex $entry 0]
+  if {$room > 0} {
+    dict set extracted_nets $name [dict get $signal_nets $name]
+    incr room -1
+  } else {
+    incr base_left
+  }
+}
+set extracted_base [dict size [dict filter $extracted_nets script {name net} {expr {![dict exists $eco $name]}}]]
+set extracted_fanout [fanout_violators]
 set report [open $report_file a]
-puts $report [format "round %d: nets over %3d ps                %6d" $round $eco_slew_limit [dict size $extracted_nets]]
+puts $report [format "round %d: nets to repair, over %3d ps     %6d" $round $eco_slew_limit [dict size $extracted_nets]]
 puts $report [format "  of them base nets                       %6d" $extracted_base]
+puts $report [format "  base nets under %3d ps left for the cell limit %d" $revision_slew_limit $base_left]
 dict for {name net} $extracted_nets {
   puts $report "  $name[expr {[dict exists $eco $name] ? {} : { (base)}}]"
 }

@@ -63,7 +63,10 @@ proc electrical_violators {limit} {
   set nets [dict create]
   set block [ord::get_db_block]
   violator_lines $text
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+  # The worst slack of each net, so that nets can be taken worst first
+  global violator_slack
+  set violator_slack [dict create]
+  foreach {line name slack} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)} $text] {
     set port [$block findBTerm $name]
     if {$port ne "NULL"} {
       set net [$port getNet]
@@ -73,6 +76,9 @@ proc electrical_violators {limit} {
       set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
     }
     dict set nets [$net getName] $net
+    if {![dict exists $violator_slack [$net getName]] || $slack < [dict get $violator_slack [$net getName]]} {
+      dict set violator_slack [$net getName] $slack
+    }
   }
   return $nets
 }

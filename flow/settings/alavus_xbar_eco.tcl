@@ -51,3 +51,4 @@ set revision_extracted_hold_margins {slow 5 fast 5}   ;# ps by corner, on extrac
 
 # CELL COUNT
 set revision_cell_share 0.05          ;# of the base's cells, added or moved
+set revision_cell_reserve 10          ;# cells kept for later rounds' delay cells (release 1.0's rounds took 3)
