@@ -174,6 +174,41 @@ loaded with 5 fF. In the ECO revision the moved ``phy_b_target_*`` ports go to
 and come from the new stage registers in the top, and the unmoved PHY ports
 keep their paths of the base.
 
+Design rule limits
+------------------
+
+The constraints of both levels, in ``func`` and ``shift`` and in both
+revisions, set the slew and fanout limits over the whole design, and the
+hand-off constraints carry them (``environment.sdc``, DESIGN RULES). Sign-off
+holds every pin to them (specification, Design rules):
+
+=================  ===========================  ==========================================
+Rule               Limit                        At the partition boundary
+=================  ===========================  ==========================================
+max transition     320 ps, every pin            each partition input pin; the partition's
+                                                timing views give every input pin and bus
+                                                ``max_transition : 320`` (time unit 1 ps),
+                                                so a chip run that reads the views judges
+                                                them without the block's constraints
+max capacitance    each ASAP7 cell's own        the top's net into a partition input sees
+                   Liberty limit; none in the   the pin capacitance of the partition's
+                   constraints                  views; a partition output drives the
+                                                top's net from its own cells, whose limit
+                                                the views' output tables reach (46.08 fF)
+max fanout         80, every driver             each partition input pin and each output
+                                                port counts as one load
+input transition   the output of the driving    at the top a ``BUFx4_ASAP7_75t_L`` drives
+                   cell into the port's load    every input, clocks included; at the
+                                                partition a ``BUFx2_ASAP7_75t_L`` drives
+                                                every input but ``clk_core``, which a
+                                                ``BUFx4_ASAP7_75t_L`` drives
+=================  ===========================  ==========================================
+
+The port budgets assume those input transitions: a chip driver that is slower
+into the block's port than the named cell uses up budget that the table under
+Port budgets does not give. The timing views are written without driving
+cells, so that a chip run times its own drivers up to the pins.
+
 Pins
 ----
 

@@ -531,11 +531,13 @@ max transition  320 ps   the ASAP7 cells' own limit (Liberty's max_transition). 
                          over the design, it also reaches pins whose Liberty gives
                          none: the SRAMs' pins, the ports, and at the top the
                          partitions' input pins, whose timing views carry it too
-max fanout      80       the slew repair leaves at most 71 loads on a net (a
-                         BUFx6f ahead of a register bank, or a lane's synchronous
-                         reset), and the clock and scan-enable trees hold at most
-                         20 sinks on a leaf; 80 bounds each of them, and the
-                         flow's repair buffers any net that grows past it
+max fanout      80       in the partition the slew repair leaves at most 68 to 71
+                         loads on a net (a BUFx6f or BUFx10 ahead of a register
+                         bank), the scan-enable tree at most 39 on a branch and
+                         the clock tree 20 sinks on a leaf (release 1.0 and the
+                         Release 1.1 candidate, run records); 80 bounds each of
+                         them, and the flow's repair buffers any net that grows
+                         past it
 ==============  =======  ==========================================================
 
 The flow repairs to tighter limits where the wires are still estimates:

@@ -219,6 +219,42 @@ dict for {name inst} $edited_cells {
     }
   }
 }
+# The signal nets of every cell beside a new, resized or moved one, within
+# eco_neighbour_reach in x and a row in y, are routed again too, so that the
+# new wires find room near their pins. Clock nets keep their wires. On the
+# partition, widening this to the cells beside every pin of every net routed
+# again (the scan enable nets of a resized flop among them) did not spare the
+# router's stop at a pin without access (run records, Release 1.1 work).
+set reach [expr {round($eco_neighbour_reach * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+set windows [lmap {name inst} $edited_cells {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row_step}] [expr {[$box xMax] + $reach}] \
+    [expr {[$box yMax] + $row_step}]
+}]
+set neighbour_cells 0
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {[dict exists $edited_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr neighbour_cells
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+            && ![dict exists $route_nets [$net getName]]} {
+          dict set route_nets [$net getName] $net
+          incr neighbour_nets
+        }
+      }
+      break
+    }
+  }
+}
 dict for {name net} $route_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -230,10 +266,14 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-# The detailed router routes the destroyed nets among the kept wires. It can
-# stop on a pin that it finds no access to (DRT-1231), also on nets that were
-# not touched, or leave violations among the kept wires; every signal wire is
-# then destroyed, and the router routes the whole level again on the kept
+# The detailed router routes the destroyed nets among the kept wires. Where it
+# stops on a pin that it finds no access to (DRT-1231), every signal net with
+# a pin within eco_access_reach of that pin's cell in x and two rows in y, and
+# the pin's own net, lose their wires too and the route runs again, up to
+# eco_access_retries times. On the partition the router stopped so at a scan
+# enable pin whose own net was already routed again. If
+# it still stops, or leaves violations among the kept wires, every signal
+# wire is destroyed, and the router routes the whole level again on the kept
 # guides, as the stage did before it kept wires.
 proc route_violations {file} {
   if {![file exists $file]} {
@@ -245,13 +285,74 @@ proc route_violations {file} {
   return $count
 }
 set drc_file $reports/7_eco_drc.rpt
-file delete $drc_file
 set kept_route_failure ""
-if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1} message]} {
-  set kept_route_failure "the detailed route stopped ($message)"
-} elseif {![design_is_routed] || [route_violations $drc_file] > 0} {
-  set kept_route_failure "the detailed route left [route_violations $drc_file] violations or unrouted nets"
+set access_retries 0
+while 1 {
+  file delete $drc_file
+  # The error names the pin only in the router's output, which tee keeps.
+  set route_log ""
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $drc_file -droute_end_iter $route_iterations \
+      -verbose 1]} message]} {
+    if {![design_is_routed] || [route_violations $drc_file] > 0} {
+      set kept_route_failure "the detailed route left [route_violations $drc_file] violations or unrouted nets"
+    }
+    break
+  }
+  # A pin without access: every signal net with a pin near it, and its own
+  # net, lose their wires too, and the route runs again.
+  set pin_inst "NULL"
+  set pin_net "NULL"
+  if {[regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    set slash [string last / $pin_name]
+    set pin_inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$pin_inst ne "NULL"} {
+      set iterm [$pin_inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL"} {
+        set pin_net [$iterm getNet]
+      }
+    }
+  }
+  set added_nets [dict create]
+  if {$pin_net ne "NULL" && ![dict exists $route_nets [$pin_net getName]]} {
+    dict set added_nets [$pin_net getName] $pin_net
+  }
+  if {$pin_inst ne "NULL"} {
+    set box [$pin_inst getBBox]
+    set access_reach [expr {round($eco_access_reach * $dbu)}]
+    set x0 [expr {[$box xMin] - $access_reach}]
+    set x1 [expr {[$box xMax] + $access_reach}]
+    set y0 [expr {[$box yMin] - 2 * $row_step}]
+    set y1 [expr {[$box yMax] + 2 * $row_step}]
+    foreach inst [$block getInsts] {
+      set near [$inst getBBox]
+      if {[$near xMax] <= $x0 || [$near xMin] >= $x1 || [$near yMax] <= $y0 || [$near yMin] >= $y1
+          || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+            && ![dict exists $route_nets [$net getName]]} {
+          dict set added_nets [$net getName] $net
+        }
+      }
+    }
+  }
+  if {[dict size $added_nets] == 0 || [incr access_retries] > $eco_access_retries} {
+    set kept_route_failure "the detailed route stopped ($message)"
+    break
+  }
+  puts $report "the detailed route stopped at $pin_name without access; [dict size $added_nets] nets near it\
+    are routed again too"
+  flush $report
+  dict for {name net} $added_nets {
+    dict set route_nets $name $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
+set rerouted [dict size $route_nets]
 if {$kept_route_failure ne ""} {
   puts $report "$kept_route_failure among the kept wires; every signal wire is routed again on its guides"
   if {[file exists $drc_file]} {
@@ -269,6 +370,8 @@ if {$kept_route_failure ne ""} {
 set violations [route_violations $drc_file]
 puts $report "nets with changed pins  $changed"
 puts $report "cells new, resized or moved  [dict size $edited_cells]"
+puts $report "cells beside them  $neighbour_cells, whose nets add  $neighbour_nets"
+puts $report "routes stopped at a pin without access  $access_retries"
 puts $report "nets routed again  $rerouted"
 puts $report "detailed route violations  $violations"
 if {$violations > 0} {

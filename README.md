@@ -94,7 +94,9 @@ The flow needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 The layout pictures that `make place` and `make final` draw need
 `xvfb-run` (Debian's package `xvfb`): without it those targets fail after
-their databases are written.
+their databases are written. `make signoff` looks for every tool that its
+steps call before its first stage (`make signoff-tools`), and stops at once
+if one is missing.
 Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts as
 signed off.
 
@@ -107,16 +109,24 @@ The test command, which CI runs, is
 It takes the partition through global placement and its views, the top
 through synthesis, runs the floorplan and scan check, and runs `signoff` on
 the lock, the sources, the bench and the early checks of both levels, and on
-the sources and bench of the ECO revision's patched copy.
+the sources and bench of the ECO revision's patched copy. Last, it feeds the
+whole-run verdict rule a run that ends with SIGNOFF OPEN
+(`tests/cases/signoff_open.log`), which the rule must refuse.
 
-Each stage runs on its own. The `eco` stage repairs slew, capacitance and
-fanout by resizing drivers, and hold by delay cells, on the routed database
-with extracted wires, or passes it on when nothing is over its limits.
+Each stage runs on its own. The `eco` stage repairs slew and capacitance
+by resizing drivers, and hold by delay cells, on the routed database with
+the wires extracted in a session of their own, and routes again only the
+nets that it changes, keeping every other wire; it passes the database on
+when nothing is over its limits, and stops on a net over the fanout limit,
+which resizing does not mend. Every level's constraints set the design rules
+(a slew limit of 320 ps and a fanout limit of 80) over the whole design
+(specification, Design rules).
 `make signoff` builds both levels and the ECO revision to GDS from a clean
 checkout, with their hand-off files, runs the whole sign-off on each, and
 then runs the project's own scan, reset and physical checks on the final
-netlists. `make signoff SIGNOFF_FLAGS=--release` makes the sign-off runs
-release runs:
+netlists. It prints each level's verdict and fails unless all three end
+with SIGNOFF PASS. `make signoff SIGNOFF_FLAGS=--release` makes the sign-off
+runs release runs:
 
     make synth|floorplan|pdn|gpl|place|cts|route|eco|final DESIGN=lane_quad|alavus_xbar
     make views|handoff DESIGN=lane_quad|alavus_xbar
