@@ -1,0 +1,122 @@
+Release 1.1 work
+================
+
+Release 1.1 adds the design rule limits to every level's constraints and
+repairs what they find. This record gives what has been run toward it. The
+release build itself, one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of one commit, has not been made yet, and no figure below is a
+sign-off figure of Release 1.1.
+
+Design rules in the constraints
+-------------------------------
+
+From commit 3ec76ab every level's ``environment.sdc``, which ``func.sdc`` and
+``shift.sdc`` both read, in both revisions, sets ``set_max_transition 320``
+and ``set_max_fanout 80`` on the whole design, and each sign-off
+configuration sets ``max_slew_ns = 0.32`` and ``max_fanout = 80`` under
+``[timing]``, so that sign-off's ``sdc`` check holds the constraints to them.
+The values and their reasons are in the specification, Design rules. The
+partition's timing views get ``max_transition : 320`` on every input pin and
+bus from ``flow/scripts/timing_model.tcl``, which reads the value from the
+level's constraints and stops unless they set exactly one (seen to stop on
+the release 1.0 constraints, which set none).
+
+An early sign-off run of ``lane_quad`` on its placed database with the new
+constraints passed its ``sdc`` check, 22 of 22 items.
+
+Release 1.0 databases under the new limits
+------------------------------------------
+
+Commit 797cd19, the release 1.0 commit, was built again from a clean clone at
+eight threads (``make final`` of both levels, and ``make -f eco/eco.mk
+eco-final``) beside the candidate below. Its partition reproduced the release
+1.0 figures: the ECO stage read hold -0.10 ps before its delay cell and setup
++52.57 ps and hold +1.06 ps after, as the closure pass did. Sign-off's
+``electrical`` check then ran on it with the new ``environment.sdc`` and
+sign-off configuration copied into a second clone of 797cd19, whose ``build``
+is the first clone's, in an output folder of its own (runs/reports,
+lane_quad release 1.0 design rules electrical):
+
+- ``lane_quad``: PASS, 19 of 19 items, in both modes at all three corners.
+  Worst slew 260.9 ps at SS, worst load 7.97 fF against 23.04 fF, and worst
+  fanout 68 (``place2652/Y``, a BUFx6f) against 80. The partition has no pin
+  over either new limit, so the check does not fail there.
+- ``alavus_xbar`` and ``alavus_xbar_eco``: not yet run. The rebuilt top and
+  ECO revision were still building when this record was written. The ECO
+  revision's run is the one that must list the four partition input pins of
+  ``u_quad_b_target`` over 320 ps.
+
+Base levels rebuilt with the limits
+-----------------------------------
+
+A clean clone of commit a115463 ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` up to the partition's ECO stage,
+where it was stopped (see below). Its partition stages against release 1.0's
+(the rebuild of 797cd19 above, whose reports equal release 1.0's), setup at
+SS on the stage's own estimates:
+
+=======================  ==================  ==================
+Stage                    Release 1.0         Candidate
+=======================  ==================  ==================
+global placement         +70.2 ps            +87.6 ps
+placement                +64.3 ps,           +87.4 ps,
+                         39,986 cells        39,737 cells
+clock tree               +28.6 ps,           +53.4 ps,
+                         hold +7.96 ps       hold +7.95 ps
+global route             +27.3 ps,           +31.4 ps,
+                         44,378 cells,       44,109 cells,
+                         0 overflow          0 overflow
+detailed route           0 violations,       0 violations,
+                         5,262 s             6,231 s
+ECO stage, before        +52.69 ps,          +55.66 ps,
+(extracted)              hold -0.10 ps,      hold +1.05 ps,
+                         0 pins over 288 ps  15 pins over 288 ps
+=======================  ==================  ==================
+
+Both detailed routes ran beside another build at eight threads, so their run
+times are longer than release 1.0's 4,738 s.
+
+Cause of the difference: the floorplan and power grid are the same to the
+byte, and the first stage that differs is global placement, whose
+timing-driven mode runs the resizer's repair on its estimates, and that
+repair reads both new limits. Scratch runs of ``global_place.tcl`` on the same
+power grid database gave +97.3 ps with the fanout limit alone and +53.0 ps
+with the slew limit alone. Placement's own repair then builds other buffer
+trees: 249 cells fewer, and nets of up to 71 loads where release 1.0 had 68
+(runs/reports, lane_quad fanout). The fanout limit binds no net at any
+stage.
+
+At the ECO stage the candidate's hold needs no delay cell, but 15 pins are
+over the stage's 288 ps and none over the constraints' 320 ps. Resizing took
+``place2710`` to BUFx24 and one scan flop to SDFHx2, and left 11 pins of the
+63-load net of ``place2710`` over 288 ps (runs/reports, lane_quad eco kept
+wires trials).
+
+Base ECO stage with kept wires
+------------------------------
+
+From 3ec76ab the ECO stage extracts the routed wires in a session of its own
+(``flow/scripts/extract.tcl``) and routes again only the nets whose pins
+changed and the nets of new, resized or moved cells, keeping every other
+wire; from ce3303c also the nets of the cells beside those cells. On the
+candidate's partition it has not yet routed clean:
+
+- In the clean clone (a115463) the router stopped 7 minutes into its first
+  pass with DRT-1231 at ``g_lane[2].u_tx/u_impairment/out_word[31]``'s scan
+  enable pin, a net that the resized flop shares. The stage then destroyed
+  every wire and routed the whole partition again; the build was stopped
+  during that route.
+- Test runs of the changed script on a copy of the candidate's routed
+  partition, at eight threads: routing again the nets of the cells within 5
+  um of the failing pin (71 nets) got past that pin, and the router then
+  stopped at another scan enable pin,
+  ``g_lane[2].u_tx/u_queue/g_entry[10].value[53]``. Routing again, before
+  the first pass, the nets of every cell beside each pin of every net routed
+  again (loads of 8 at most, clock nets kept) did not get past the first pin.
+  Both runs were stopped before the full reroute that follows.
+
+The stage therefore tries the kept wires, answers each such stop by routing
+the nets near the pin again (twice at most), and then routes the whole level
+again as release 1.0 did, which is known to pass. On the partition this
+costs the tries on top of release 1.0's 5,100 s. The issue's aim, a partition
+ECO stage that routes only what it changes, stays open.

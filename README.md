@@ -27,7 +27,9 @@ channels, the scan flush of all 20 chains and the reset simulations. On the
 release build every step of `make signoff` passed: both revisions' scan
 flush, reset simulation and physical checks, and the frozen partition check's
 failure on a changed hash. The RTL is frozen at commit 1348e2a
-with both outlines.
+with both outlines. The figures in this file are Release 1.0's; the current
+commit adds design rule limits to the constraints and is not yet signed off
+(Open).
 
 ![alavus_xbar_eco after finishing, release build](doc/images/alavus_xbar_eco_final.png)
 
@@ -175,17 +177,40 @@ a 48 GB machine.
 ## Open
 
 `signoff/pending` holds no row. Both revisions pass `signoff run --release`
-at every level on the clean-checkout build (run records, Release 1.0 build).
-Listed weaknesses:
+at every level on the clean-checkout build of Release 1.0 (run records,
+Release 1.0 build). The current commit is not yet signed off: it adds the
+design rule limits (a slew limit of 320 ps and a fanout limit of 80) to every
+level's constraints, which changes the build from global placement on, and
+its release build has not been made (run records, Release 1.1 work). Open
+for Release 1.1:
+
+- The release build of the current commit, its sign-off runs at all three
+  levels and the own checks on it.
+- Sign-off's `electrical` check under the new limits on the release 1.0
+  databases of `alavus_xbar` and `alavus_xbar_eco`. On `lane_quad` it
+  passes, 19 of 19 items (runs/reports, lane_quad release 1.0 design rules
+  electrical).
+- The base ECO stage keeps every wire that it does not change, but on the
+  candidate partition the router stopped at scan enable pins without access
+  (DRT-1231), so the stage falls back to routing the whole level again, as at
+  Release 1.0.
+- On the candidate partition 11 pins of one 63-load net stay between the ECO
+  stage's 288 ps and the constraints' 320 ps after resizing its driver to
+  BUFx24.
+
+Listed weaknesses of Release 1.0:
 
 - In the ECO revision four partition input pins of `u_quad_b_target`
   (`xbar_tx_cmd[64]`, `xbar_tx_word[114]`, `xbar_tx_word[99]`,
   `xbar_tx_cmd[45]`) read 323.8 to 333.4 ps of slew at SS in the ECO
   script's own report, over the cells' 320 ps. They are base nets that the
   first ECO route routes again, and the rounds on the extracted wires repair
-  only the ECO's own nets. Sign-off does not judge partition inputs at the
-  top, because the partition's timing view gives them no limit; the flat
-  timing check times the paths through them and passes.
+  only the ECO's own nets. Release 1.0's sign-off did not judge partition
+  inputs at the top, because neither the partition's timing view nor the
+  constraints gave them a limit; the flat timing check times the paths
+  through them and passes. The current commit sets the limit in the
+  constraints and the views, and its ECO rounds also repair base nets over
+  it; neither is yet shown on a build.
 - The fakeram macros have typical views only, so SRAM paths at SS and FF,
   SRAM power and the static drop near the SRAMs are estimates (integration
   notes, SRAM models).
