@@ -41,10 +41,16 @@ lane_quad release 1.0 design rules electrical):
   Worst slew 260.9 ps at SS, worst load 7.97 fF against 23.04 fF, and worst
   fanout 68 (``place2652/Y``, a BUFx6f) against 80. The partition has no pin
   over either new limit, so the check does not fail there.
-- ``alavus_xbar`` and ``alavus_xbar_eco``: not yet run. The rebuilt top and
-  ECO revision were still building when this record was written. The ECO
-  revision's run is the one that must list the four partition input pins of
-  ``u_quad_b_target`` over 320 ps.
+- ``alavus_xbar``: PASS, 19 of 19 items (runs/reports, alavus_xbar release
+  1.0 design rules electrical). The partitions' input pins are now judged:
+  the worst slew of the top is at one, ``u_quad_a_target/xbar_tx_cmd[57]``,
+  307.8 ps at SS against 320 ps. Worst load 6.64 fF, worst fanout 65
+  (``u_global_registers/place4911/Y``) against 80. The base top has no pin
+  over either new limit, since its ECO stage already held the whole top,
+  partition pins included, to 288 ps on its extracted wires.
+- ``alavus_xbar_eco``: not yet run. The rebuilt ECO revision was still in its
+  first route when this record was written. Its run is the one that must
+  list the four partition input pins of ``u_quad_b_target`` over 320 ps.
 
 Base levels rebuilt with the limits
 -----------------------------------
@@ -114,6 +120,21 @@ candidate's partition it has not yet routed clean:
   the first pass, the nets of every cell beside each pin of every net routed
   again (loads of 8 at most, clock nets kept) did not get past the first pin.
   Both runs were stopped before the full reroute that follows.
+
+On the top the kept wires routed clean. A test run of the stage (commit
+ce3303c) on a copy of the release 1.0 top's routed database, with the current
+constraints and the partition's release 1.0 views, found 52 pins over 288 ps
+and no hold endpoint below its margin, resized 17 drivers, routed 218 nets
+again (the resized cells' and those of the 183 cells beside them) among the
+kept wires, with no stop at a pin and 0 violations after four passes, and
+read setup +14.05 ps before and +13.60 ps after, hold +9.22 ps and +9.20 ps
+at FF on the extracted wires (runs/reports, alavus_xbar eco stage kept wires
+trial). It took 1,806 s beside another build. The release 1.0 stage on the
+same database, in the rebuild of 797cd19 at the same time, found the same 52
+pins, resized the same 17 drivers, routed all 25,488 nets again in 2,679 s
+(2,140 s at Release 1.0, alone) and read setup +10.59 ps and hold +9.64 ps
+after. The kept wires save a third of the stage at the top, not more,
+because the router's first pass still walks the whole top.
 
 The stage therefore tries the kept wires, answers each such stop by routing
 the nets near the pin again (twice at most), and then routes the whole level

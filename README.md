@@ -187,9 +187,10 @@ for Release 1.1:
 - The release build of the current commit, its sign-off runs at all three
   levels and the own checks on it.
 - Sign-off's `electrical` check under the new limits on the release 1.0
-  databases of `alavus_xbar` and `alavus_xbar_eco`. On `lane_quad` it
-  passes, 19 of 19 items (runs/reports, lane_quad release 1.0 design rules
-  electrical).
+  database of `alavus_xbar_eco`. On the release 1.0 `lane_quad` and
+  `alavus_xbar` it passes, 19 of 19 items each, with the top's worst slew
+  307.8 ps at a partition input pin and worst fanouts of 68 and 65 (runs/reports,
+  lane_quad and alavus_xbar release 1.0 design rules electrical).
 - The base ECO stage keeps every wire that it does not change, but on the
   candidate partition the router stopped at scan enable pins without access
   (DRT-1231), so the stage falls back to routing the whole level again, as at
