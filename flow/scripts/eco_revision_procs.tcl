@@ -168,10 +168,12 @@ proc halfway {from_x from_y to_x to_y} {
 proc split_net {name net} {
   global base_loads moved_ports dbu revision_repeater revision_prefix
   set from ""
+  set driver "NULL"
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set from [center [$iterm getInst]]
+      set driver $iterm
     } elseif {![dict exists $base_loads $name] || [lsearch -exact [dict get $base_loads $name] [$iterm getName]] < 0} {
       lappend loads $iterm
     }
@@ -215,17 +217,21 @@ proc split_net {name net} {
   # A base net that the first route routed again has no load of the
   # revision's: its repeater stands halfway to its loads and takes them all.
   set base_net [expr {[dict exists $base_loads $name] && [llength $loads] == 0}]
+  # A partition's output pin drives from where the pin is, not from the
+  # partition's centre.
   if {$base_net} {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {$from eq ""} {
       set from [center [lindex [[lindex [$net getBTerms] 0] getBPins] 0]]
+    } elseif {[[[$driver getInst] getMaster] isBlock]} {
+      set from [center $driver]
     }
   }
   # A base net's loads stand where its pins are, a partition's pin on the
   # partition's edge, and its output port counts as one of them.
   set places [lmap iterm $loads {center [$iterm getInst]}]
   if {$base_net} {
-    set places [lmap iterm $loads {center [expr {[[$iterm getInst] getMaster] isBlock] ? $iterm : [$iterm getInst]}]}]
+    set places [lmap iterm $loads {center [expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [$iterm getInst]}]}]
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
         lappend places [center [lindex [$bterm getBPins] 0]]
