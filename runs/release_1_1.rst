@@ -136,8 +136,48 @@ pins, resized the same 17 drivers, routed all 25,488 nets again in 2,679 s
 after. The kept wires save a third of the stage at the top, not more,
 because the router's first pass still walks the whole top.
 
+The router's message comes from its worker set-up: a worker keeps only those
+access points of a pin that lie inside its own routing box, and stops with
+DRT-1231 when a pin that it must connect is left with none (read in the
+OpenROAD source, ``FlexDRWorker::initNet_term_helper``; the installed build's
+source was not read). Which pins a worker takes on differs between a full
+route and a route among kept wires, which is why the full reroute of the same
+database does not stop. No setting of the stage was found that spares the
+partition this stop.
+
 The stage therefore tries the kept wires, answers each such stop by routing
 the nets near the pin again (twice at most), and then routes the whole level
 again as release 1.0 did, which is known to pass. On the partition this
 costs the tries on top of release 1.0's 5,100 s. The issue's aim, a partition
 ECO stage that routes only what it changes, stays open.
+
+ECO revision rounds on the release 1.0 first route
+--------------------------------------------------
+
+The rounds' repair of base nets (a115463) had not run on any build. A test
+run of the rounds of commit 12965c8, on a copy of the release 1.0 ECO
+revision's first route (rebuilt from 797cd19 at eight threads, with its
+state file), with the current constraints and the partition's release 1.0
+views, found in round 1:
+
+- 49 nets over the ECO stage's 288 ps, 24 of them base nets; no base net
+  between 288 and 320 ps was left for the cell limit;
+- no clock net over 288 ps and no driver over the fanout limit of 80;
+- 2 stage endpoints below the extracted hold margin.
+
+It then stopped at its first base net with a Tcl error: a bracket was missing
+where ``split_net`` takes a partition pin's place as a load's. Commit 6888b23
+mends it, and a base net driven by a partition output pin now starts its
+repeater's half-way point from that pin, not from the partition's centre. A
+second test run of round 1 with the fix, at four threads, placed 49 repeaters
+and 2 delay cells (1,137 ECO cells against the limit of 1,167) and routed
+102 nets again globally with 0 overflow.
+
+Release build
+-------------
+
+The release build of commit 12965c8 was stopped during the partition's
+detailed route, when the test run above showed that its ECO revision would
+stop in round 1. A new clean clone of commit 6888b23 started ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` at 23:09 UTC on
+2026-12-24.
