@@ -48,9 +48,15 @@ lane_quad release 1.0 design rules electrical):
   (``u_global_registers/place4911/Y``) against 80. The base top has no pin
   over either new limit, since its ECO stage already held the whole top,
   partition pins included, to 288 ps on its extracted wires.
-- ``alavus_xbar_eco``: not yet run. The rebuilt ECO revision was still in its
-  first route when this record was written. Its run is the one that must
-  list the four partition input pins of ``u_quad_b_target`` over 320 ps.
+- ``alavus_xbar_eco``: FAIL, 17 of 19 items (runs/reports, alavus_xbar_eco
+  release 1.0 design rules electrical). The rebuilt ECO revision wrote
+  release 1.0's round report to the digit (25 repeaters and 2 delay cells in
+  round 1, one delay cell in round 2, 1,114 cells). Slew fails at SS in both
+  modes on the four partition input pins that the release 1.0 record lists:
+  ``u_quad_b_target/xbar_tx_cmd[64]`` 333.4 ps, ``xbar_tx_word[114]`` 330.2
+  ps, ``xbar_tx_word[99]`` 325.2 ps and ``xbar_tx_cmd[45]`` 323.8 ps against
+  320 ps. Capacitance and fanout pass (worst fanout 65). This is the run that
+  the new limits were to be seen failing on.
 
 Base levels rebuilt with the limits
 -----------------------------------
