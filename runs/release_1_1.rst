@@ -179,6 +179,28 @@ second test run of round 1 with the fix, at four threads, placed 49 repeaters
 and 2 delay cells (1,137 ECO cells against the limit of 1,167) and routed
 102 nets again globally with 0 overflow.
 
+The rounds of 6888b23 then ran in full on the same copy at eight threads
+(runs/reports, alavus_xbar_eco rounds on the release 1.0 first route):
+
+=======  ===========================  ====================  =======  ==========
+Round    Found                        Added, routed again   Cells    Run time
+=======  ===========================  ====================  =======  ==========
+1        49 nets over 288 ps (24      49 repeaters, 2       1,137    1,694 s
+         base), 2 stage endpoints     delay cells; 102
+         below the hold margin        nets
+2        1 base net over 288 ps       1 repeater; 2 nets    1,138    1,725 s
+3        nothing                      none; round 2's       1,138    54 s
+                                      database stands
+=======  ===========================  ====================  =======  ==========
+
+Each round's route had 0 overflow and 0 detailed route violations, and on its
+own extracted wires no net was over 320 ps and no stage endpoint below 0 ps of
+hold. After round 2 the round's own timing report read setup +15.5 ps at SS
+and hold +5.7 ps at FF over the whole design, with 0 electrical violators
+under the constraints' limits. Release 1.0's rounds, on the same first route,
+ended at 1,114 cells and sign-off read +16.3 / +5.8 ps. These figures are of
+a test on release 1.0's base, not of the release build.
+
 Release build
 -------------
 

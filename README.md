@@ -184,13 +184,15 @@ level's constraints, which changes the build from global placement on, and
 its release build has not been made (run records, Release 1.1 work). Open
 for Release 1.1:
 
-- The release build of the current commit, its sign-off runs at all three
-  levels and the own checks on it.
-- Sign-off's `electrical` check under the new limits on the release 1.0
-  database of `alavus_xbar_eco`. On the release 1.0 `lane_quad` and
-  `alavus_xbar` it passes, 19 of 19 items each, with the top's worst slew
-  307.8 ps at a partition input pin and worst fanouts of 68 and 65 (runs/reports,
-  lane_quad and alavus_xbar release 1.0 design rules electrical).
+- The release build of the current build inputs (commit 6888b23), its
+  sign-off runs at all three levels and the own checks on it. It was started
+  from a clean clone and had not finished when this file was written.
+- Seen failing: under the new limits sign-off's `electrical` check passes on
+  the release 1.0 `lane_quad` and `alavus_xbar` (19 of 19 items each; the
+  top's worst slew 307.8 ps at a partition input pin, worst fanouts 68 and
+  65) and fails on the release 1.0 `alavus_xbar_eco` at the four
+  `u_quad_b_target` input pins below (runs/reports, release 1.0 design rules
+  electrical of each level).
 - The base ECO stage keeps every wire that it does not change, but on the
   candidate partition the router stopped at scan enable pins without access
   (DRT-1231), so the stage falls back to routing the whole level again, as at
@@ -211,7 +213,9 @@ Listed weaknesses of Release 1.0:
   constraints gave them a limit; the flat timing check times the paths
   through them and passes. The current commit sets the limit in the
   constraints and the views, and its ECO rounds also repair base nets over
-  it; neither is yet shown on a build.
+  it. On a copy of the release 1.0 first route the rounds of 6888b23 take
+  all 24 base nets over 288 ps into round 1 (run records, Release 1.1 work);
+  no finished build shows the result yet.
 - The fakeram macros have typical views only, so SRAM paths at SS and FF,
   SRAM power and the static drop near the SRAMs are estimates (integration
   notes, SRAM models).
