@@ -201,6 +201,14 @@ under the constraints' limits. Release 1.0's rounds, on the same first route,
 ended at 1,114 cells and sign-off read +16.3 / +5.8 ps. These figures are of
 a test on release 1.0's base, not of the release build.
 
+Round 2's database was then finished by ``flow/scripts/final.tcl`` and
+sign-off ran ``--only electrical,slack`` on it, in its own output folder
+(runs/reports, alavus_xbar_eco rounds on release 1.0 signoff electrical):
+electrical PASS, 19 of 19 items, worst slew 287.4 ps at SS at
+``u_quad_b_target/xbar_tx_word[127]``, worst fanout 65; slack PASS, 36 of 36
+items, setup +15.4 ps at SS and hold +6.3 ps at FF in ``func``. The four pins
+that fail on the release 1.0 ECO revision are no longer over the limit.
+
 Release build
 -------------
 
