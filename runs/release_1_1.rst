@@ -212,6 +212,19 @@ that fail on the release 1.0 ECO revision are no longer over the limit.
 Release build
 -------------
 
+In the release build below, the partition's ECO stage found what the
+candidate's did (+55.66 ps setup and +1.05 ps hold before, 15 pins over 288
+ps, ``place2710`` resized to BUFx24 and one scan flop to SDFHx2, 11 pins left
+between 288 and 320 ps). Among the kept wires the router stopped at
+``out_word[31]``'s and then ``g_entry[10].value[53]``'s scan enable pins
+(DRT-1231), each time in its first iteration; after 71 and 115 nets near them
+lost their wires too, the third try ran all 64 iterations and left 1,403
+violations (1,147 metal spacing, 117 end-of-line keep-out, 116 shorts), the
+same count from its fifth iteration on. The stage then destroyed every
+signal wire and routed the whole partition again, some 80 minutes after the
+stage began. On the partition the kept wires therefore cost time rather than
+saving it.
+
 The release build of commit 12965c8 was stopped during the partition's
 detailed route, when the test run above showed that its ECO revision would
 stop in round 1. A new clean clone of commit 6888b23 started ``make signoff

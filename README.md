@@ -187,19 +187,28 @@ for Release 1.1:
 - The release build of the current build inputs (commit 6888b23), its
   sign-off runs at all three levels and the own checks on it. It was started
   from a clean clone and had not finished when this file was written.
-- Seen failing: under the new limits sign-off's `electrical` check passes on
-  the release 1.0 `lane_quad` and `alavus_xbar` (19 of 19 items each; the
-  top's worst slew 307.8 ps at a partition input pin, worst fanouts 68 and
-  65) and fails on the release 1.0 `alavus_xbar_eco` at the four
-  `u_quad_b_target` input pins below (runs/reports, release 1.0 design rules
-  electrical of each level).
 - The base ECO stage keeps every wire that it does not change, but on the
-  candidate partition the router stopped at scan enable pins without access
-  (DRT-1231), so the stage falls back to routing the whole level again, as at
-  Release 1.0.
-- On the candidate partition 11 pins of one 63-load net stay between the ECO
-  stage's 288 ps and the constraints' 320 ps after resizing its driver to
-  BUFx24.
+  partition it does not route clean among the kept wires. In the release
+  build of 6888b23 the router stopped twice at scan enable pins without
+  access (DRT-1231); after the nets near them were routed again, the third
+  try ran all 64 iterations and left 1,403 violations, 1,147 of them metal
+  spacing, so the stage fell back to routing the whole level again, as at
+  Release 1.0, after about 80 minutes of tries (run records, Release 1.1
+  work). The build-time aim is met at the top only, and on the partition the
+  stage now takes longer than at Release 1.0.
+- On the partition 11 pins of one 63-load net stay between the ECO stage's
+  288 ps and the constraints' 320 ps after its driver is resized to BUFx24,
+  in the release build of 6888b23 as on the candidate.
+
+Done toward Release 1.1: under the new limits sign-off's `electrical` check
+passes on the release 1.0 `lane_quad` and `alavus_xbar` (19 of 19 items each;
+the top's worst slew 307.8 ps at a partition input pin, worst fanouts 68 and
+65) and fails on the release 1.0 `alavus_xbar_eco` at the four
+`u_quad_b_target` input pins below (runs/reports, release 1.0 design rules
+electrical of each level). The rounds of 6888b23, run as a test on the
+release 1.0 base, repair them: sign-off's `electrical` and `slack` checks
+pass on the result (runs/reports, alavus_xbar_eco rounds on release 1.0
+signoff electrical).
 
 Listed weaknesses of Release 1.0:
 
