@@ -230,3 +230,8 @@ detailed route, when the test run above showed that its ECO revision would
 stop in round 1. A new clean clone of commit 6888b23 started ``make signoff
 THREADS=8 SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` at 23:09 UTC on
 2026-12-24.
+
+At 03:21 UTC on 2026-12-25 the partition's full reroute in the ECO stage was
+in its second iteration (4,140 violations after the first), and the session's
+stop ended it before the stage wrote its database. The build resumes in the
+same clone, at the same commit, from the partition's ECO stage.
