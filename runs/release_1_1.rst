@@ -235,3 +235,12 @@ At 03:21 UTC on 2026-12-25 the partition's full reroute in the ECO stage was
 in its second iteration (4,140 violations after the first), and the session's
 stop ended it before the stage wrote its database. The build resumes in the
 same clone, at the same commit, from the partition's ECO stage.
+
+The partition's ECO stage now goes straight to the full route on the guides
+(``eco_keep_wires`` 0 in the partition's settings; the top keeps its wires,
+where they saved a third of the stage). The stage's edits come before its
+route and are the same; only the 80 minutes of tries among the kept wires go.
+Only the ECO stage's inputs change, so the content stamps keep every earlier
+stage of the clone. The clone moved to the commit that makes this change and
+restarted ``make signoff THREADS=8 SIGNOFF_FLAGS=--release SIGNOFF_CORES=6``
+at the partition's ECO stage on 2026-12-25.

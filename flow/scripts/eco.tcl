@@ -274,7 +274,8 @@ global_connect
 # enable pin whose own net was already routed again. If
 # it still stops, or leaves violations among the kept wires, every signal
 # wire is destroyed, and the router routes the whole level again on the kept
-# guides, as the stage did before it kept wires.
+# guides, as the stage did before it kept wires. A level whose
+# eco_keep_wires is 0 goes to that route at once.
 proc route_violations {file} {
   if {![file exists $file]} {
     return 0
@@ -287,7 +288,10 @@ proc route_violations {file} {
 set drc_file $reports/7_eco_drc.rpt
 set kept_route_failure ""
 set access_retries 0
-while 1 {
+if {!$eco_keep_wires} {
+  set kept_route_failure "eco_keep_wires is 0 at this level"
+}
+while {$eco_keep_wires} {
   file delete $drc_file
   # The error names the pin only in the router's output, which tee keeps.
   set route_log ""
@@ -354,7 +358,7 @@ while 1 {
 }
 set rerouted [dict size $route_nets]
 if {$kept_route_failure ne ""} {
-  puts $report "$kept_route_failure among the kept wires; every signal wire is routed again on its guides"
+  puts $report "no route among the kept wires: $kept_route_failure; every signal wire is routed again on its guides"
   if {[file exists $drc_file]} {
     file rename -force $drc_file $reports/7_eco_kept_wires_drc.rpt
   }
