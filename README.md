@@ -184,18 +184,19 @@ level's constraints, which changes the build from global placement on, and
 its release build has not been made (run records, Release 1.1 work). Open
 for Release 1.1:
 
-- The release build of the current build inputs (commit 6888b23), its
+- The release build of the current build inputs (commit faead45), its
   sign-off runs at all three levels and the own checks on it. It was started
   from a clean clone and had not finished when this file was written.
-- The base ECO stage keeps every wire that it does not change, but on the
-  partition it does not route clean among the kept wires. In the release
-  build of 6888b23 the router stopped twice at scan enable pins without
-  access (DRT-1231); after the nets near them were routed again, the third
-  try ran all 64 iterations and left 1,403 violations, 1,147 of them metal
-  spacing, so the stage fell back to routing the whole level again, as at
-  Release 1.0, after about 80 minutes of tries (run records, Release 1.1
-  work). The build-time aim is met at the top only, and on the partition the
-  stage now takes longer than at Release 1.0.
+- The base ECO stage keeps every wire that it does not change at the top
+  only. On the partition it does not route clean among the kept wires: in
+  the release build of 6888b23 the router stopped twice at scan enable pins
+  without access (DRT-1231), and after the nets near them were routed again
+  the third try ran all 64 iterations and left 1,403 violations, 1,147 of
+  them metal spacing, before the stage fell back to routing the whole level
+  again, some 80 minutes in (run records, Release 1.1 work). The partition's
+  ECO stage therefore routes every signal wire again on its guides at once,
+  as at Release 1.0, and the build-time aim of kept wires is met at the top
+  only.
 - On the partition 11 pins of one 63-load net stay between the ECO stage's
   288 ps and the constraints' 320 ps after its driver is resized to BUFx24,
   in the release build of 6888b23 as on the candidate.
