@@ -240,7 +240,13 @@ The partition's ECO stage now goes straight to the full route on the guides
 (``eco_keep_wires`` 0 in the partition's settings; the top keeps its wires,
 where they saved a third of the stage). The stage's edits come before its
 route and are the same; only the 80 minutes of tries among the kept wires go.
-Only the ECO stage's inputs change, so the content stamps keep every earlier
-stage of the clone. The clone moved to the commit that makes this change and
-restarted ``make signoff THREADS=8 SIGNOFF_FLAGS=--release SIGNOFF_CORES=6``
-at the partition's ECO stage on 2026-12-25.
+
+Only the ECO stage's inputs change, so the content stamps kept every earlier
+stage when the clone of 6888b23 moved to commit faead45 and restarted at the
+partition's ECO stage at 03:37 UTC on 2026-12-25. A release build is made by
+one ``make signoff`` in a clone that stays at one commit, so that clone's
+build is a candidate only: it shows the later stages' figures first. The
+release build is a new clean clone of commit 476e33f (whose build inputs are
+those of faead45), which started ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` from synthesis at 04:53 UTC on
+2026-12-25. The two builds run side by side at eight threads each.
