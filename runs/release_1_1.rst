@@ -248,5 +248,5 @@ one ``make signoff`` in a clone that stays at one commit, so that clone's
 build is a candidate only: it shows the later stages' figures first. The
 release build is a new clean clone of commit 476e33f (whose build inputs are
 those of faead45), which started ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` from synthesis at 04:53 UTC on
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` from synthesis at 04:34 UTC on
 2026-12-25. The two builds run side by side at eight threads each.

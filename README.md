@@ -186,7 +186,7 @@ for Release 1.1:
 
 - The release build of the current build inputs (a clean clone of commit
   476e33f, whose build inputs are those of faead45), its sign-off runs at all
-  three levels and the own checks on it. It started at 04:53 UTC on
+  three levels and the own checks on it. It started at 04:34 UTC on
   2026-12-25 and had not finished when this file was written.
 - The base ECO stage keeps every wire that it does not change at the top
   only. On the partition it does not route clean among the kept wires: in
