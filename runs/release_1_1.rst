@@ -236,6 +236,21 @@ in its second iteration (4,140 violations after the first), and the session's
 stop ended it before the stage wrote its database. The build resumes in the
 same clone, at the same commit, from the partition's ECO stage.
 
+The kept-wire route's report of 1,403 violations
+(``build/lane_quad/reports/7_eco_kept_wires_drc.rpt`` of that run, read by
+a short script that sorted each violation by its two nets) does not sit at
+the stage's edits. Its violations lie all over the partition (x 3.9 to 164.0
+um, y 5.4 to 88.6 um). 968 have a supply net as one side, 963 of them metal
+spacing on M1 and M2, and 710 of those pair VDD or VSS with a clock net, mostly
+the root nets of the register-file entries' gated clocks
+(``clknet_0_..._entry_clk``), which carry the clock tree's non-default rule
+and keep their wires in the stage. 310 pair two signal nets, 258 a signal
+net and a supply, 108 a signal and a clock net. The route that made those
+wires reported none of them. Every partition try so far followed a route
+that had stopped with DRT-1231 in the same session, while the top's kept-wire
+routes, clean, ran without a stop; whether the stop leaves the router's
+state behind for the next call in the session was not tested.
+
 The partition's ECO stage now goes straight to the full route on the guides
 (``eco_keep_wires`` 0 in the partition's settings; the top keeps its wires,
 where they saved a third of the stage). The stage's edits come before its
