@@ -256,6 +256,20 @@ The partition's ECO stage now goes straight to the full route on the guides
 where they saved a third of the stage). The stage's edits come before its
 route and are the same; only the 80 minutes of tries among the kept wires go.
 
+In the clone of faead45 the partition's ECO stage found what the 6888b23
+build's had found before its route (+55.66 ps setup and +1.05 ps hold, 15
+pins over 288 ps, the same two resizes, 11 pins left between 288 and 320
+ps), routed all 43,877 signal nets again with 0 violations, and read setup
++54.81 ps and hold +0.09 ps after, on its own extracted wires. The hold
+endpoint is ``g_lane[2].u_tx/u_queue/g_entry[0].value[50]``, a flop fed by
+a flop through one inverter of fanout 12, which read +1.05 ps before the
+route: with the margin at 1 ps the stage added no delay cell, and the full
+route took about a picosecond from it. A read of the same routed database
+before the stage (``worst_slack`` and ``find_timing_paths`` at FF, scan
+enable free, as the stage reads it) found 1 endpoint below 3 ps, 7 below 4
+ps and 11 below 5 ps. The partition's hold margin in the ECO stage is
+therefore 3 ps, as the top's, from the next commit on.
+
 Only the ECO stage's inputs change, so the content stamps kept every earlier
 stage when the clone of 6888b23 moved to commit faead45 and restarted at the
 partition's ECO stage at 03:37 UTC on 2026-12-25. A release build is made by

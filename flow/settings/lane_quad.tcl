@@ -58,7 +58,12 @@ set decap_share 0.05              ;# of the free core area
 set route_iterations 64
 
 # ECO
-set eco_hold_margin 1             ;# ps at FF on extracted wires
+# The stage's full route moves a path's hold by about a picosecond: in the
+# build of faead45, g_lane[2].u_tx/u_queue/g_entry[0].value[50] went from
+# +1.05 ps before the route to +0.09 ps after, with no delay cell, since the
+# margin was 1 ps. Below 3 ps that build had this one endpoint, below 4 ps
+# seven (run records, Release 1.1 work, Release build).
+set eco_hold_margin 3             ;# ps at FF on extracted wires
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_cell_delay 45               ;# ps of one HB1xp67 at SS with a light load
 set eco_hold_passes 6
