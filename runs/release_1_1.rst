@@ -256,11 +256,26 @@ The partition's ECO stage now goes straight to the full route on the guides
 where they saved a third of the stage). The stage's edits come before its
 route and are the same; only the 80 minutes of tries among the kept wires go.
 
+Only the ECO stage's inputs change, so the content stamps kept every earlier
+stage when the clone of 6888b23 moved to commit faead45 and restarted at the
+partition's ECO stage at 03:37 UTC on 2026-12-25. A release build is made by
+one ``make signoff`` in a clone that stays at one commit, so that clone's
+build is a candidate only: it shows the later stages' figures first. The
+release build was first a new clean clone of commit 476e33f (whose build
+inputs are those of faead45), started at 04:34 UTC on 2026-12-25 and stopped
+in the partition's detailed route at 05:11 UTC, when the hold finding below
+changed the partition's ECO settings. The release build is now a clean clone
+of commit 333271d, which started ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` from synthesis at 05:12 UTC on
+2026-12-25. The candidate and the release build run side by side at eight
+threads each.
+
 In the clone of faead45 the partition's ECO stage found what the 6888b23
 build's had found before its route (+55.66 ps setup and +1.05 ps hold, 15
 pins over 288 ps, the same two resizes, 11 pins left between 288 and 320
 ps), routed all 43,877 signal nets again with 0 violations, and read setup
-+54.81 ps and hold +0.09 ps after, on its own extracted wires. The hold
++54.81 ps and hold +0.09 ps after, on its own extracted wires, in 5,436 s
+at eight threads (release 1.0: 5,100 s). The hold
 endpoint is ``g_lane[2].u_tx/u_queue/g_entry[0].value[50]``, a flop fed by
 a flop through one inverter of fanout 12, which read +1.05 ps before the
 route: with the margin at 1 ps the stage added no delay cell, and the full
@@ -269,13 +284,3 @@ before the stage (``worst_slack`` and ``find_timing_paths`` at FF, scan
 enable free, as the stage reads it) found 1 endpoint below 3 ps, 7 below 4
 ps and 11 below 5 ps. The partition's hold margin in the ECO stage is
 therefore 3 ps, as the top's, from the next commit on.
-
-Only the ECO stage's inputs change, so the content stamps kept every earlier
-stage when the clone of 6888b23 moved to commit faead45 and restarted at the
-partition's ECO stage at 03:37 UTC on 2026-12-25. A release build is made by
-one ``make signoff`` in a clone that stays at one commit, so that clone's
-build is a candidate only: it shows the later stages' figures first. The
-release build is a new clean clone of commit 476e33f (whose build inputs are
-those of faead45), which started ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` from synthesis at 04:34 UTC on
-2026-12-25. The two builds run side by side at eight threads each.

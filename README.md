@@ -185,9 +185,9 @@ its release build has not been made (run records, Release 1.1 work). Open
 for Release 1.1:
 
 - The release build of the current build inputs (a clean clone of commit
-  476e33f, whose build inputs are those of faead45), its sign-off runs at all
-  three levels and the own checks on it. It started at 04:34 UTC on
-  2026-12-25 and had not finished when this file was written.
+  333271d), its sign-off runs at all three levels and the own checks on it.
+  It started at 05:12 UTC on 2026-12-25 and had not finished when this file
+  was written.
 - The base ECO stage keeps every wire that it does not change at the top
   only. On the partition it does not route clean among the kept wires: in
   the release build of 6888b23 the router stopped twice at scan enable pins
