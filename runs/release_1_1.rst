@@ -284,3 +284,10 @@ before the stage (``worst_slack`` and ``find_timing_paths`` at FF, scan
 enable free, as the stage reads it) found 1 endpoint below 3 ps, 7 below 4
 ps and 11 below 5 ps. The partition's hold margin in the ECO stage is
 therefore 3 ps, as the top's, from the next commit on.
+
+The candidate's partition then went through the finishing stage (193 s) and
+its views, and a whole ``signoff run signoff/lane_quad.toml -j 4`` in an
+output folder of its own (not a release run, since the clone moved) ended in
+SIGNOFF PASS, 29 passed, in 1,666 s beside the two builds: setup +53.99 ps,
+hold +0.093 ps, 36.976 mW, electrical 19 of 19 items with the new limits,
+the same surviving mutant as at release 1.0.
