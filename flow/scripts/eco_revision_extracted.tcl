@@ -109,6 +109,27 @@ read_constraints
 set eco [eco_nets]
 unset_case_analysis [get_ports scan_en]
 set extracted_hold [stage_hold_pins $revision_extracted_hold_margins]
+# The revision moves base paths too: the port budgets count from the mean
+# clock arrival, which the stage flops move, and the stage flops load the
+# leaves that they join. In the build of faead45 the path from scan_in[18]
+# into the first flop of top chain 18 read +4.4 ps in the base's finishing
+# report and +1.01 ps here, which no round repaired, and flat timing then read
+# it at -0.04 ps. So every endpoint below the margin gets a delay cell, the
+# base's as well as the stage's, and the report lists the base's apart.
+set stage_hold_names [lmap pin $extracted_hold {get_full_name $pin}]
+set base_hold [dict create]
+dict for {corner margin} $revision_extracted_hold_margins {
+  foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    if {$name ni $stage_hold_names} {
+      dict set base_hold $name $pin
+    }
+  }
+}
+set base_hold [dict values $base_hold]
+lappend extracted_hold {*}$base_hold
 set_case_analysis 0 [get_ports scan_en]
 set over_limit [electrical_violators $revision_slew_limit]
 set over_margin [electrical_violators $eco_slew_limit]
@@ -150,8 +171,13 @@ puts $report [format "round %d: drivers over the fanout limit   %6d" $round [lle
 foreach name $extracted_fanout {
   puts $report "  $name"
 }
-puts $report [format "round %d: stage endpoints below margin    %6d" $round [llength $extracted_hold]]
-foreach pin $extracted_hold {
+puts $report [format "round %d: stage endpoints below margin    %6d" $round \
+  [expr {[llength $extracted_hold] - [llength $base_hold]}]]
+foreach pin [lrange $extracted_hold 0 end-[llength $base_hold]] {
+  puts $report "  [get_full_name $pin]"
+}
+puts $report [format "round %d: base endpoints below margin     %6d" $round [llength $base_hold]]
+foreach pin $base_hold {
   puts $report "  [get_full_name $pin]"
 }
 close $report
