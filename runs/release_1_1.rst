@@ -291,3 +291,75 @@ output folder of its own (not a release run, since the clone moved) ended in
 SIGNOFF PASS, 29 passed, in 1,666 s beside the two builds: setup +53.99 ps,
 hold +0.093 ps, 36.976 mW, electrical 19 of 19 items with the new limits,
 the same surviving mutant as at release 1.0.
+
+Candidate top and ECO revision
+------------------------------
+
+The candidate (faead45) went on through the top and the ECO revision at
+eight threads beside the release build:
+
+========================  ======================  ======================
+Figure                    Release 1.0 (797cd19)   Candidate (faead45)
+========================  ======================  ======================
+top, after clock tree     +10.50 / +19.48 ps      +47.11 / +20.01 ps
+top, after route          +0.99 / +20.05 ps       +22.94 / +20.01 ps
+top ECO stage, before     +14.05 / +9.22 ps       +59.21 / +4.65 ps
+top ECO stage, after      +10.59 / +9.64 ps       +59.37 / +4.36 ps
+top ECO stage             all nets, 2,140 s       44 nets, kept wires,
+                                                  1,224 s
+ECO revision cells        1,114 of 1,167          1,100 of 1,157
+========================  ======================  ======================
+
+Setup and hold are the flow's own figures (SS and FF, extracted wires from
+the ECO stage on). The top's worst setup path is in both builds the
+``rst_core_n`` input into ``u_axi_slave``'s ready flops in ``clk_axi``,
+through hold delay cells; the candidate's has shorter ones on it. The top
+ECO stage found 25 pins over 288 ps, resized 5 drivers, left 3 pins between
+288 and 307 ps, and routed 44 nets among the kept wires with 0 violations.
+The ECO revision's first route took 2,481 s; round 1 found 20 nets over 288
+ps (2 of them base nets) and 4 stage hold endpoints (1,425 s), and round 2
+found nothing (44 s). The base count falls from 23,350 to 23,158 cells, so
+the 5% bound is 1,157; the ECO sign-off configuration's goal still holds
+release 1.0's 1,167.
+
+Sign-off on the candidate (``make signoff``'s own runs with ``--release``,
+and an ECO ``--only slack`` run in a folder of its own):
+
+- ``lane_quad``: SIGNOFF PASS, 29 passed.
+- ``alavus_xbar``: SIGNOFF FAIL, 28 passed. ``clocks`` fails at TT: the
+  clock pin of ``u_sequencer_b/entry_offered[7]`` reads 71.2 ps of slew,
+  over ASAP7's 60 ps. Its leaf, ``clknet_leaf_68_clk_core_regs``, a BUFx12
+  with 9 flops and a dummy load, also drives the clock pin of
+  ``u_sequencer_b/u_memory/u_ram``, which the clock tree stage hung on the
+  leaf whose buffer stands nearest the pin; the SRAM lies 42 um south of the
+  buffer. At release 1.0 the same SRAM hung on ``clknet_leaf_83`` and passed.
+  ``record`` fails too: setup +62.4 ps against the recorded +17.9 ps (a
+  margin of 20 ps) and wire length 386,740 um against 375,411 um (2%). The
+  records must be renewed from a build of the release inputs before the
+  release run. Setup +62.4 ps, hold +0.29 ps.
+- ``alavus_xbar_eco``: ``slack`` PASS, setup +60.6 ps, hold +1.5 ps. The
+  worst hold path is ``scan_in[18]`` into ``u_register_bus/response_rdata[9]``,
+  the first flop of top chain 18, in ``shift``. The base read it at +4.4 ps
+  in its finishing report. The stage flops move the mean clock arrival from
+  which the port budgets count, and the rounds read the path at +1.01 ps,
+  under their 5 ps margin, but repaired only the stage's own paths. The
+  project's flat timing check (``check-flat-timing`` with the ECO arguments
+  of ``make signoff``, own output folder) fails on it: hold -0.0 ps in
+  ``shift`` at FF, 1 endpoint; the other three mode and corner runs pass
+  (setup +55.2 ps, hold +1.4 ps in ``func``).
+
+From commit 3de2953 the rounds give a delay cell to every endpoint below
+the margin, the base's too, and the report lists the base's apart. A test
+run of round 2 of that script on a copy of the candidate's round 1 found the
+one base endpoint and added one delay cell (1,101 cells); the kernel's
+out-of-memory killer then stopped its detailed route, beside the release
+build's top route and the candidate's sign-off, so the test did not finish.
+
+The release build of 333271d runs the clock tree stage and the rounds as
+the candidate does, and its records are release 1.0's, so its top cannot
+pass ``record``. It goes on as a second candidate: its partition (the hold
+margin of 3 ps) read +56.18 ps and +2.73 ps after its ECO stage, with one
+delay cell and 43,837 nets routed again. The release build is made again
+from a commit that hangs the SRAMs' clock pins so that no register's clock
+slew suffers, carries the rounds' base hold repair, and holds records
+renewed from a build of the same inputs.
