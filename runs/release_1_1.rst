@@ -331,8 +331,8 @@ and an ECO ``--only slack`` run in a folder of its own):
   over ASAP7's 60 ps. Its leaf, ``clknet_leaf_68_clk_core_regs``, a BUFx12
   with 9 flops and a dummy load, also drives the clock pin of
   ``u_sequencer_b/u_memory/u_ram``, which the clock tree stage hung on the
-  leaf whose buffer stands nearest the pin; the SRAM lies 42 um south of the
-  buffer. At release 1.0 the same SRAM hung on ``clknet_leaf_83`` and passed.
+  leaf whose buffer stands nearest the pin; the SRAM's origin lies 42 um
+  south of the buffer. At release 1.0 the same SRAM hung on ``clknet_leaf_83`` and passed.
   ``record`` fails too: setup +62.4 ps against the recorded +17.9 ps (a
   margin of 20 ps) and wire length 386,740 um against 375,411 um (2%). The
   records must be renewed from a build of the release inputs before the
@@ -341,8 +341,9 @@ and an ECO ``--only slack`` run in a folder of its own):
   worst hold path is ``scan_in[18]`` into ``u_register_bus/response_rdata[9]``,
   the first flop of top chain 18, in ``shift``. The base read it at +4.4 ps
   in its finishing report. The stage flops move the mean clock arrival from
-  which the port budgets count, and the rounds read the path at +1.01 ps,
-  under their 5 ps margin, but repaired only the stage's own paths. The
+  which the port budgets count. Read on the rounds' final database as the
+  rounds read it, the path has +1.01 ps, under their 5 ps margin, but the
+  rounds repaired only the stage's own paths. The
   project's flat timing check (``check-flat-timing`` with the ECO arguments
   of ``make signoff``, own output folder) fails on it: hold -0.0 ps in
   ``shift`` at FF, 1 endpoint; the other three mode and corner runs pass

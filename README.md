@@ -184,10 +184,21 @@ level's constraints, which changes the build from global placement on, and
 its release build has not been made (run records, Release 1.1 work). Open
 for Release 1.1:
 
-- The release build of the current build inputs (a clean clone of commit
-  333271d), its sign-off runs at all three levels and the own checks on it.
-  It started at 05:12 UTC on 2026-12-25 and had not finished when this file
-  was written.
+- The release build. A candidate build of faead45 found three faults that
+  a release build of the same scripts would carry (run records, Release 1.1
+  work, Candidate top and ECO revision): at the top one clock pin reads
+  71.2 ps of slew at TT, over ASAP7's 60 ps, on a leaf that also drives an
+  SRAM's clock pin; the recorded figures in `runs/signoff.csv` are release
+  1.0's, and the top's setup moved 44 ps from them; and in the ECO
+  revision the path from `scan_in[18]` into top chain 18 reads -0.0 ps of
+  hold in flat timing in `shift`, a base path whose port budget the stage
+  flops move. The rounds repair such base endpoints from commit 3de2953; a
+  test of it on the candidate added the one delay cell but was stopped in
+  its route by the out-of-memory killer. Still to do: hang the SRAMs'
+  clock pins so that no register's clock slew suffers, renew the records
+  from a build of the release inputs, and make the release build from a
+  clean clone of that commit. The build of 333271d goes on as a second
+  candidate only.
 - The base ECO stage keeps every wire that it does not change at the top
   only. On the partition it does not route clean among the kept wires: in
   the release build of 6888b23 the router stopped twice at scan enable pins
