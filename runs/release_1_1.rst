@@ -364,3 +364,25 @@ delay cell and 43,837 nets routed again. The release build is made again
 from a commit that hangs the SRAMs' clock pins so that no register's clock
 slew suffers, carries the rounds' base hold repair, and holds records
 renewed from a build of the same inputs.
+
+From the next commit the top's clock tree script gives each SRAM a leaf
+buffer of its own (the nearest leaf's BUFx12, beside the SRAM's clock pin,
+fed from that leaf's parent net), and the clock tree stage then hangs no
+memory on a register leaf. The partition's scripts are unchanged. A test run
+of the top's clock tree stage with it, on a copy of the candidate's placed
+top at four threads, put ``u_sequencer_a``'s SRAM on ``clknet_memory_0``
+(fed from ``clknet_4_5_0_clk_core_regs``) and ``u_sequencer_b``'s on
+``clknet_memory_1`` (fed from ``clknet_4_15_0_clk_core_regs``), and read on
+placement estimates at SS (a short script, clock wires at the tree's layer):
+
+==========================================  ==================  ==================
+Clock pin, slew and arrival at SS           Candidate           Own leaf buffers
+==========================================  ==================  ==================
+``u_sequencer_b/entry_offered[7]``          84.9 / 504.3 ps     27.9 / 485.3 ps
+``u_sequencer_b/u_memory/u_ram``            71.0 / 508.9 ps     28.5 / 484.0 ps
+``u_sequencer_a/u_memory/u_ram``            45.3 / 488.9 ps     28.4 / 479.1 ps
+==========================================  ==================  ==================
+
+The stage's own figures stayed: setup +47.00 ps (candidate +47.11 ps), hold
++20.01 ps, and the same clock balance report. The stage was not taken
+further; the routed result and sign-off's TT figure come with the next build.

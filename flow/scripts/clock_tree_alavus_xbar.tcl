@@ -282,3 +282,84 @@ if {abs($gap) >= $balance_tolerance} {
   error [format "clk_axi stays %.1f ps ahead of clk_core after %d delay buffers" $gap $balance_steps]
 }
 close $report
+
+# MEMORY CLOCK PINS
+# The clock tree stage hangs each memory on the leaf whose buffer stands
+# nearest its clock pin. In the candidate build of faead45 the top's
+# u_sequencer_b SRAM shared clknet_leaf_68_clk_core_regs with 9 flops, and
+# the leaf's far flop read 71.2 ps of clock slew at TT, over ASAP7's 60 ps
+# (run records, Release 1.1 work, Candidate top and ECO revision). Here each
+# memory gets a leaf buffer of its own instead, of the nearest leaf's cell,
+# beside its clock pin and fed from that leaf's parent net, so that it is
+# clocked at a leaf's depth and loads no register's leaf. The clock tree
+# stage then finds no memory left to hang.
+proc clock_leaves {root} {
+  set parents [dict create $root ""]
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          dict set parents $output $net
+          lappend nets $output
+        }
+      } elseif {[string match SDF* $master_name]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return [list $leaves $parents]
+}
+
+set memory_report [open $build_dir/reports/6_cts_memory_buffers.rpt w]
+set index 0
+foreach entry $memory_clocks {
+  lassign $entry iterm root
+  lassign [clock_leaves $root] leaves parents
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach leaf $leaves {
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        break
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_driver $driver
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq "" || [dict get $parents $nearest] eq ""} {
+    error "no leaf with a parent net for [[$iterm getInst] getName]"
+  }
+  set master [[$nearest_driver getInst] getMaster]
+  set inst [odb::dbInst_create $block $master clkbuf_memory_$index]
+  set x [clear_of_memories [expr {$pin_x - [$master getWidth]}] $pin_y]
+  $inst setLocation [expr {round($x)}] [expr {round($pin_y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [dict get $parents $nearest]
+  set output [odb::dbNet_create $block clknet_memory_$index]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
+  puts $memory_report [format "%-40s on %-24s %-28s fed from %s, beside %s" [[$iterm getInst] getName] \
+    [$output getName] [$master getName] [[dict get $parents $nearest] getName] [$nearest getName]]
+  incr index
+}
+close $memory_report
+set memory_clocks {}
