@@ -194,11 +194,12 @@ for Release 1.1:
   hold in flat timing in `shift`, a base path whose port budget the stage
   flops move. The rounds repair such base endpoints from commit 3de2953; a
   test of it on the candidate added the one delay cell but was stopped in
-  its route by the out-of-memory killer. Still to do: hang the SRAMs'
-  clock pins so that no register's clock slew suffers, renew the records
-  from a build of the release inputs, and make the release build from a
-  clean clone of that commit. The build of 333271d goes on as a second
-  candidate only.
+  its route by the out-of-memory killer. From commit 532df30 each of the
+  top's SRAMs has a leaf buffer of its own, tried so far only through the
+  clock tree stage. Still to do: a build of these inputs whose sign-off
+  renews the records, then the release build from a clean clone of the
+  commit that holds them. The clone of 333271d, whose partition stages
+  these inputs leave unchanged, moves on as that candidate.
 - The base ECO stage keeps every wire that it does not change at the top
   only. On the partition it does not route clean among the kept wires: in
   the release build of 6888b23 the router stopped twice at scan enable pins
