@@ -337,7 +337,12 @@ and an ECO ``--only slack`` run in a folder of its own):
   margin of 20 ps) and wire length 386,740 um against 375,411 um (2%). The
   records must be renewed from a build of the release inputs before the
   release run. Setup +62.4 ps, hold +0.29 ps.
-- ``alavus_xbar_eco``: ``slack`` PASS, setup +60.6 ps, hold +1.5 ps. The
+- ``alavus_xbar_eco``: SIGNOFF FAIL, 29 passed, failing ``clocks`` (the
+  same clock pin, 80.4 ps at TT) and ``record`` (setup +60.6 ps against
+  the recorded +21.8 ps). ``electrical`` passes: no pin is over 320 ps,
+  the four ``u_quad_b_target`` pins of release 1.0 among them, and
+  ``frozen`` passes. In the earlier ``--only slack`` run: setup +60.6 ps,
+  hold +1.5 ps. The
   worst hold path is ``scan_in[18]`` into ``u_register_bus/response_rdata[9]``,
   the first flop of top chain 18, in ``shift``. The base read it at +4.4 ps
   in its finishing report. The stage flops move the mean clock arrival from
@@ -386,3 +391,9 @@ Clock pin, slew and arrival at SS           Candidate           Own leaf buffers
 The stage's own figures stayed: setup +47.00 ps (candidate +47.11 ps), hold
 +20.01 ps, and the same clock balance report. The stage was not taken
 further; the routed result and sign-off's TT figure come with the next build.
+
+The clone of 333271d stopped in the top's detailed route, moved to commit
+30bd8d9 (whose partition inputs are those of 333271d, so its partition
+stages stand) and restarted at the top's clock tree stage at 08:43 UTC on
+2026-12-25, with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=6``, to renew the records from these inputs.
