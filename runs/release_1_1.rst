@@ -394,6 +394,6 @@ further; the routed result and sign-off's TT figure come with the next build.
 
 The clone of 333271d stopped in the top's detailed route, moved to commit
 30bd8d9 (whose partition inputs are those of 333271d, so its partition
-stages stand) and restarted at the top's clock tree stage at 08:43 UTC on
+stages stand) and restarted at the top's clock tree stage at 08:46 UTC on
 2026-12-25, with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record
 SIGNOFF_CORES=6``, to renew the records from these inputs.
