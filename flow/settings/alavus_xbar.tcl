@@ -74,7 +74,7 @@ set decap_share 0.05              ;# of the free core area
 set route_iterations 64
 
 # ECO
-set eco_hold_margin 3             ;# ps at FF on extracted wires
+set eco_hold_margin 8             ;# ps at FF on extracted wires: sign-off counted a scan input from a reference pin 4 ps earlier (+0.3 against +4.4 ps)
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_cell_delay 45               ;# ps of one HB1xp67 at SS with a light load
 set eco_hold_passes 6
