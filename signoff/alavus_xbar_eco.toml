@@ -52,13 +52,19 @@ except = [
 reason = "the chip floorplan revision moves link B's target-side quad east, so its ports move to the east edge south of the keep-out, and the receive and transmit stages of the RTL patch join existing clk_core leaves"
 
 # ECO SIZE
-# At most 5% of the top's cells may be added or moved, and no base cell moved, removed or resized. The base
-# count is taken from the closed base, build/alavus_xbar/8_final.odb, as the stage report counts it
-# (instances less taps, fill and macros): 23,350 cells, so floor(0.05 * 23350) = 1167.
+# At most 5% of the top's cells may be added or moved, and no base cell moved, removed or resized. The
+# bound is a fraction of the closed base, so that it follows the base that make builds: the base count is
+# the revision's placed cells less those added plus those removed, which equals the base's placed_cells
+# and the flow's stage report (instances less taps, fill and macros). Release 1.0's base had 23,350 cells
+# (bound 1,167); the Release 1.1 candidate's 23,158 (bound 1,157).
+[[goal]]
+figure = "eco_cells_added_or_moved_fraction"
+value = "(cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.05
+
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
-max = 1167
 
 [[goal]]
 figure = "cells_moved"
