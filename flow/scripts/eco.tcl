@@ -270,12 +270,20 @@ global_connect
 # stops on a pin that it finds no access to (DRT-1231), every signal net with
 # a pin within eco_access_reach of that pin's cell in x and two rows in y, and
 # the pin's own net, lose their wires too and the route runs again, up to
-# eco_access_retries times; so do the nets that the stopped route was routing. On the partition the router stopped so at a scan
+# eco_access_retries times. On the partition the router stopped so at a scan
 # enable pin whose own net was already routed again. If
 # it still stops, or leaves violations among the kept wires, every signal
 # wire is destroyed, and the router routes the whole level again on the kept
 # guides, as the stage did before it kept wires. A level whose
 # eco_keep_wires is 0 goes to that route at once.
+# A route that runs again after such a stop does not start afresh: the router
+# keeps its own copy of the design between routes in one session (the second
+# starts at pin access, without reading the design). On the top of 30bd8d9
+# the second route gave the same violation counts after its 0th and 1st
+# iterations (1,195 and 408) whether or not every net of the route lost its
+# wires first, and the third left 382 violations unchanged from its 8th
+# iteration to its 64th, as the partition's third left 1,403 in the release
+# build of 6888b23. Both levels therefore route every signal wire again.
 proc route_violations {file} {
   if {![file exists $file]} {
     return 0
@@ -349,15 +357,8 @@ while {$eco_keep_wires} {
   puts $report "the detailed route stopped at $pin_name without access; [dict size $added_nets] nets near it\
     are routed again too"
   flush $report
-  # The stopped route leaves the wires that it had drawn, violations and all,
-  # on the nets that it was routing; kept, the next route would take them as
-  # done and could not mend them (on the top of 30bd8d9, 382 violations stood
-  # unchanged from the 8th iteration to the 64th). Every net of the route
-  # loses its wires again, with the added nets.
   dict for {name net} $added_nets {
     dict set route_nets $name $net
-  }
-  dict for {name net} $route_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
