@@ -166,7 +166,7 @@ proc halfway {from_x from_y to_x to_y} {
 # Split of a net still over the limit
 # A port's repeater is made by hand, so that the port keeps its net.
 proc split_net {name net} {
-  global base_loads moved_ports dbu revision_repeater revision_prefix
+  global base_loads moved_ports dbu revision_repeater revision_prefix revision_split_loads
   set from ""
   set driver "NULL"
   set loads {}
@@ -252,6 +252,24 @@ proc split_net {name net} {
     foreach iterm $loads {
       lappend pins {*}[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
+    set target [list -load_pins $pins]
+  } elseif {!$base_net && $from ne "" && [llength $loads] > $revision_split_loads} {
+    # A net of many loads is slow for its pins more than for its wire, and a
+    # repeater that took every load would see the same load again: it takes
+    # the half of the loads farthest from the driver, at their centre.
+    set ordered [lsort -real -index 0 [lmap iterm $loads {
+      lassign [center [$iterm getInst]] x y
+      list [expr {hypot($x - [lindex $from 0], $y - [lindex $from 1])}] $iterm
+    }]]
+    set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] {lindex $pair 1}]
+    set to {0 0}
+    set pins {}
+    foreach iterm $far {
+      lassign [center [$iterm getInst]] x y
+      set to [list [expr {[lindex $to 0] + $x / [llength $far]}] [expr {[lindex $to 1] + $y / [llength $far]}]]
+      lappend pins {*}[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set location [lmap value $to {expr {$value / double($dbu)}}]
     set target [list -load_pins $pins]
   } else {
     set location [lmap value [halfway {*}$from {*}$to] {expr {$value / double($dbu)}}]

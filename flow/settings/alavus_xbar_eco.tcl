@@ -34,7 +34,10 @@ set revision_slew_limit 320           ;# ps, the cells' own, held at the moved o
 set revision_slew_margin 20           ;# percent, as the top's placement and global route
 set revision_repair_layer M5          ;# wire of the repair's estimates, as the plan's trials
 set revision_repeater BUFx4_ASAP7_75t_L     ;# halfway along a wire still over the limit
-set revision_repair_passes 6          ;# on the second candidate one ECO net was still over 320 ps on global route wires after 4
+set revision_repair_passes 6
+set revision_split_loads 16           ;# new loads over which a repeater takes the farther half, not all: on the
+                                      ;# second candidate a BUFx4 repeater drove 64 scan enable pins (89 fF) at
+                                      ;# 322 ps, over the limit after four passes and after six
 # The stage's paths are all in clk_core. On the first routed revision two
 # receive stage inputs read hold at -6.7 and -4.2 ps at SS on extracted wires
 # (a port inverter driving 22 fF at 168 ps of slew into the flop, whose hold
