@@ -397,3 +397,93 @@ The clone of 333271d stopped in the top's detailed route, moved to commit
 stages stand) and restarted at the top's clock tree stage at 08:46 UTC on
 2026-12-25, with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record
 SIGNOFF_CORES=6``, to renew the records from these inputs.
+
+Second candidate and the release clone
+--------------------------------------
+
+The clone of 30bd8d9 restarted in the top's detailed route at 09:23 UTC on
+2026-12-25, with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=6``. The top's detailed route took 1,947 s and left no
+violation; its stage report, on placement estimates, read setup +12.35 ps and
+hold +20.00 ps. Its clock tree stage hung ``u_sequencer_a``'s SRAM on
+``clknet_memory_0`` (fed from ``clknet_4_4_0_clk_core_regs``) and
+``u_sequencer_b``'s on ``clknet_memory_1`` (fed from
+``clknet_4_15_0_clk_core_regs``) (``reports/6_cts_memory_buffers.rpt``).
+
+At the same time a release clone of 2a72e19 started from an empty build
+folder with ``make signoff THREADS=8 SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=6``. It moved with the commits below, each time before the
+stages that they change had run, except where said. Its partition's detailed
+route took 5,884 s.
+
+Top hold margin. On the candidate the top's worst hold at sign-off was
++0.29 ps at FF, on ``scan_in[18]`` into ``u_register_bus/response_rdata[9]``,
+where the ECO stage's extracted timing read +4.4 ps. Both reports give the
+capture clock at 311.2 ps; the input's budget counts from the reference pin
+that ``at_mean_arrival`` picks, at 257.3 ps in sign-off
+(``g_output[15].u_arbiter/tx_word[11]``) and at 261.3 ps in the flow. No
+other top endpoint was under 13.9 ps at sign-off. From 0a8c6e2 the top's ECO
+hold margin is 8 ps (was 3).
+
+ECO goal. From b39f806 the ECO revision's size goal is a fraction of the
+base that make builds, ``(cells_added + cells_moved) / (placed_cells -
+cells_added + cells_removed)``, at most 0.05, in place of release 1.0's fixed
+1,167 cells. ``signoff run --only goals,frozen,placement`` on the candidate's
+ECO revision read 0.0475 (1,100 of 23,158) and passed; with the bound set to
+0.045 in a scratch copy the goal failed, as it must.
+
+Kept wires at the top. With the new hold margin, the candidate's top ECO
+stage (extracted: setup +41.87 ps, hold +3.47 ps) resized one buffer and
+added one delay cell, and routed among the kept wires:
+
+========  ======================================  ==========================================
+Try       Router                                  Stop
+========  ======================================  ==========================================
+1         939, then 196 violations                DRT-1231 at ``u_global_registers/g_output[9].u_overflow/count[2]/SI`` in the 2nd iteration; 86 nets near it added
+2         1,195, then 408                         DRT-1231 at ``u_axi_slave/request_wdata[16]/SE``; 54 nets added
+3         1,416, then 382 from the 8th iteration  none; 382 violations at the 64th iteration, among them 313 metal spacing on M1 and M2, 29 eolKeepOut and 18 shorts
+========  ======================================  ==========================================
+
+The third try's iterations after the 8th took no CPU time. Commit 1c9d3ef
+destroyed the wires of every net of the route before a retry, on the guess
+that the stopped route had left its violating wires on them. Run again from
+the route, the stage repeated try 1 exactly and its try 2 gave the same
+1,195 and 408 violations. A second ``detailed_route`` in one session starts
+at pin access without reading the design again, so the router keeps its own
+copy of the design between routes: a retry in the same session is not a
+fresh route, whatever the database holds. The partition's third try in the
+release build of 6888b23 (1,403 violations after two such stops) fits the
+same cause; it was not run again. From 3829848, which reverts 1c9d3ef, the
+top routes every signal wire again on its guides at once, as the partition
+does. The release clone's partition ECO stage, which had started at 11:35
+under 1c9d3ef, was stopped and started again at 11:40 under 3829848.
+
+In the candidate clone the partition's ECO database of 333271d was kept
+twice by touching ``build/lane_quad/7_eco.odb`` after its stamp: the
+partition takes ``eco_keep_wires 0``, which skips every line that 1c9d3ef
+and 3829848 change, and 3829848's ``eco.tcl`` differs from 333271d's only
+in comments. The release clone runs the stage.
+
+The candidate's top ECO stage of 3829848 took 2,154 s: setup +41.87 ps, hold
++11.14 ps after it, 25,631 nets routed again, no violation.
+
+``signoff run signoff/alavus_xbar.toml --only clocks,slack,electrical -j 2``
+on that top, with its own output folder, ended in SIGNOFF PARTIAL with all
+three checks passed: ``clocks`` 16 of 16 (worst clock-pin slew at TT
+33.6 ps, at ``g_output[1].u_arbiter/tx_word[24]``, against 71.2 ps on the
+first candidate), ``slack`` 36 of 36 (setup +53.2 ps at SS, from
+``rst_core_n`` into ``u_axi_slave/s_axi_awready``; hold +10.5 ps at FF, from
+``scan_in[18]`` into ``u_register_bus/response_rdata[15]``, against +0.29 ps
+on the first candidate) and ``electrical`` 19 of 19.
+
+ECO revision repeaters. The candidate's ECO revision of 3829848 (base of
+23,523 cells, bound 1,176) stopped before its detailed route: after four
+repeater passes one new net, ``eco_phy_split_net12061``, read 322.2 ps of
+slew at SS on global route wires, over 320 ps. A BUFx4 repeater drove it,
+with 64 scan enable pins of stage flops (89 fF, 22 fF of it wire). Each pass
+put another repeater halfway along that took every load, so the last one saw
+the same load; with six passes (2c1430e) the stage stopped on the same net.
+From a5212fb a repeater on a new net of over 16 loads takes the half of the
+loads farthest from the driver, at their centre. Run again with it, the
+stage needed three passes, left no net over the limit and added 1,066 cells
+(302 repeaters), and went on to its detailed route.

@@ -117,8 +117,8 @@ whole-run verdict rule a run that ends with SIGNOFF OPEN
 
 Each stage runs on its own. The `eco` stage repairs slew and capacitance
 by resizing drivers, and hold by delay cells, on the routed database with
-the wires extracted in a session of their own, and routes again only the
-nets that it changes, keeping every other wire; it passes the database on
+the wires extracted in a session of their own, and then routes every
+signal wire again on its global route guides; it passes the database on
 when nothing is over its limits, and stops on a net over the fanout limit,
 which resizing does not mend. Every level's constraints set the design rules
 (a slew limit of 320 ps and a fanout limit of 80) over the whole design
@@ -184,32 +184,29 @@ level's constraints, which changes the build from global placement on, and
 its release build has not been made (run records, Release 1.1 work). Open
 for Release 1.1:
 
-- The release build. A candidate build of faead45 found three faults that
-  a release build of the same scripts would carry (run records, Release 1.1
-  work, Candidate top and ECO revision): at the top one clock pin reads
-  71.2 ps of slew at TT, over ASAP7's 60 ps, on a leaf that also drives an
-  SRAM's clock pin; the recorded figures in `runs/signoff.csv` are release
-  1.0's, and the top's setup moved 44 ps from them; and in the ECO
-  revision the path from `scan_in[18]` into top chain 18 reads -0.0 ps of
-  hold in flat timing in `shift`, a base path whose port budget the stage
-  flops move. The rounds repair such base endpoints from commit 3de2953; a
-  test of it on the candidate added the one delay cell but was stopped in
-  its route by the out-of-memory killer. From commit 532df30 each of the
-  top's SRAMs has a leaf buffer of its own, tried so far only through the
-  clock tree stage. Still to do: a build of these inputs whose sign-off
-  renews the records, then the release build from a clean clone of the
-  commit that holds them. The clone of 333271d, whose partition stages
-  these inputs leave unchanged, moves on as that candidate.
-- The base ECO stage keeps every wire that it does not change at the top
-  only. On the partition it does not route clean among the kept wires: in
-  the release build of 6888b23 the router stopped twice at scan enable pins
-  without access (DRT-1231), and after the nets near them were routed again
-  the third try ran all 64 iterations and left 1,403 violations, 1,147 of
-  them metal spacing, before the stage fell back to routing the whole level
-  again, some 80 minutes in (run records, Release 1.1 work). The partition's
-  ECO stage therefore routes every signal wire again on its guides at once,
-  as at Release 1.0, and the build-time aim of kept wires is met at the top
-  only.
+- The release build. A release clone started from an empty build folder
+  and moved with the commits of the current work before the stages that they
+  change had run (run records, Release 1.1 work, Second candidate and the
+  release clone). Its sign-off runs first with `--record`, whose figures
+  are committed to `runs/signoff.csv`, and then with `--release` on the same
+  build; the figures recorded now are Release 1.0's.
+- A second candidate build of the current scripts (partition of 333271d,
+  top from 30bd8d9 on) fixed two of the first candidate's faults at the top:
+  sign-off's `clocks`, `slack` and `electrical` pass, with the worst clock
+  pin at 33.6 ps of slew at TT (71.2 ps before the SRAMs got leaf buffers
+  of their own) and hold at +10.5 ps (+0.29 ps before the top's ECO hold
+  margin of 8 ps). Its ECO revision stopped before detailed routing with one
+  ECO net over 320 ps on global route wires, after four repeater passes and
+  again after six.
+- Kept wires. Neither level's ECO stage routes among kept wires any more:
+  both route every signal wire again on their guides. Among kept wires the
+  router stopped at pins without access (DRT-1231) on the partition and on
+  the top, and a route run again in the same session is no fresh route,
+  since the router keeps its own copy of the design between routes; the
+  third try then kept 382 violations on the top and 1,403 on the partition
+  (run records, Release 1.1 work). A retry in a new session is untried. The
+  build-time aim of routing only the changed nets is met nowhere in the base
+  stages; the ECO revision's rounds still route only their own nets.
 - On the partition 11 pins of one 63-load net stay between the ECO stage's
   288 ps and the constraints' 320 ps after its driver is resized to BUFx24,
   in the release build of 6888b23 as on the candidate.
