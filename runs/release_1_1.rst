@@ -487,3 +487,16 @@ From a5212fb a repeater on a new net of over 16 loads takes the half of the
 loads farthest from the driver, at their centre. Run again with it, the
 stage needed three passes, left no net over the limit and added 1,066 cells
 (302 repeaters), and went on to its detailed route.
+
+Partition records. The release clone's partition ECO stage of 3829848 gave
++56.18 ps and +2.73 ps, one delay cell and 43,837 nets routed again, as the
+candidate's; the two clones' ``7_eco.odb`` and ``8_final.odb`` and the
+partition's views and abstract are equal byte for byte (the GDS files differ
+in their time stamps), and so are the top's databases through global route.
+``signoff run signoff/lane_quad.toml --record -j 4`` on the release clone's
+partition, with its own output folder, ended in SIGNOFF PASS, 28 passed:
+setup +55.2 ps, hold +2.73 ps, power 36.976 mW, wire 281,637 um, cell area
+7,206.6 um2. Its figures replace release 1.0's ``lane_quad`` rows of
+``runs/signoff.csv`` (which they would also have met). The top's
+``--record`` run on the candidate, started beside both routers, was stopped
+when free memory fell to 3 GB.

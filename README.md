@@ -196,8 +196,14 @@ for Release 1.1:
   pin at 33.6 ps of slew at TT (71.2 ps before the SRAMs got leaf buffers
   of their own) and hold at +10.5 ps (+0.29 ps before the top's ECO hold
   margin of 8 ps). Its ECO revision stopped before detailed routing with one
-  ECO net over 320 ps on global route wires, after four repeater passes and
-  again after six.
+  ECO net over 320 ps on global route wires, a repeater driving 64 scan
+  enable pins, after four repeater passes and again after six; from a5212fb
+  a repeater on a net of over 16 new loads takes the farther half of them,
+  and the revision then passed that point and routed with no violation.
+  The release clone's partition and top databases equal the candidate's bit
+  for bit as far as both have run (partition final, top global route), so
+  the candidate's sign-off runs foretell the release build's; only the
+  release build's own runs sign it off.
 - Kept wires. Neither level's ECO stage routes among kept wires any more:
   both route every signal wire again on their guides. Among kept wires the
   router stopped at pins without access (DRT-1231) on the partition and on
