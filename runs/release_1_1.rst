@@ -500,3 +500,12 @@ setup +55.2 ps, hold +2.73 ps, power 36.976 mW, wire 281,637 um, cell area
 ``runs/signoff.csv`` (which they would also have met). The top's
 ``--record`` run on the candidate, started beside both routers, was stopped
 when free memory fell to 3 GB.
+
+The release clone's top detailed route (1,940 s) wrote a ``7_route.odb``
+equal byte for byte to the candidate's. The candidate's ECO revision of
+a5212fb routed its first route with no violation, and its round 1 on the
+extracted wires found 11 new nets over 288 ps, no stage or base endpoint
+below its hold margin, and added 11 repeaters (1,077 cells in all). Its
+detailed route of 22 nets among the kept wires stopped at a pin without
+access (DRT-1231), and the round routed every wire again on its guides, as
+it is written to.
