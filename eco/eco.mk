@@ -135,7 +135,9 @@ $(ECO_BUILD)/stamps/eco_extracted: $(ECO_BUILD)/7_eco_route.odb $(ECO_BUILD)/7_e
 	  flow/scripts/supply_check.tcl
 
 # Rounds run until one finds nothing to repair, and then writes no database,
-# or until ECO_ROUNDS have run. The last database written is the route's
+# or until ECO_ROUNDS have run. A round whose detailed route stops at a pin
+# without access leaves a marker and runs once again in a new session, with
+# ECO_FULL_ROUTE=1, routing every wire. The last database written is the route's
 # result. Each round's log, output and run time go to files of its own.
 ECO_ROUNDS ?= 4
 $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.spef &: $(ECO_BUILD)/stamps/eco_extracted
@@ -148,7 +150,14 @@ $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.spef &: $(ECO_BUILD)/stamps/eco_extrac
 	  DESIGN=$(ECO_DESIGN) BUILD=$(ECO_BUILD) SDC=$(ECO_SDC) PARTITION_VIEW_DIR=build/lane_quad/views \
 	    THREADS=$(ECO_THREADS) ECO_ROUND=$$round openroad -exit -no_init -threads $(ECO_THREADS) \
 	    -log $(ECO_BUILD)/logs/7_eco_round$$round.log flow/scripts/eco_revision_extracted.tcl \
-	    > $(ECO_BUILD)/logs/7_eco_round$$round.out 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/7_eco_round$$round.out; exit 1; }; \
+	    > $(ECO_BUILD)/logs/7_eco_round$$round.out 2>&1 || { \
+	    test -f $(ECO_BUILD)/7_eco_round$${round}_full_route || { tail -n 20 $(ECO_BUILD)/logs/7_eco_round$$round.out; exit 1; }; \
+	    echo "openroad flow/scripts/eco_revision_extracted.tcl > $(ECO_BUILD)/logs/7_eco_round$${round}_full_route.log"; \
+	    DESIGN=$(ECO_DESIGN) BUILD=$(ECO_BUILD) SDC=$(ECO_SDC) PARTITION_VIEW_DIR=build/lane_quad/views \
+	      THREADS=$(ECO_THREADS) ECO_ROUND=$$round ECO_FULL_ROUTE=1 openroad -exit -no_init -threads $(ECO_THREADS) \
+	      -log $(ECO_BUILD)/logs/7_eco_round$${round}_full_route.log flow/scripts/eco_revision_extracted.tcl \
+	      > $(ECO_BUILD)/logs/7_eco_round$${round}_full_route.out 2>&1 \
+	      || { tail -n 20 $(ECO_BUILD)/logs/7_eco_round$${round}_full_route.out; exit 1; }; }; \
 	  echo "7_eco_round$$round $$(($$(date +%s) - start)) s at $(ECO_THREADS) threads" \
 	    > $(ECO_BUILD)/logs/7_eco_round$$round.runtime; \
 	  test -f $(ECO_BUILD)/7_eco_round$$round.odb || break; \

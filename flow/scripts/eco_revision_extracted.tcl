@@ -47,7 +47,8 @@ set reports $build_dir/reports
 set slow_corner [lindex $closing_corners 0]
 set fast_corner [lindex $closing_corners end]
 set report_file $reports/eco_extracted.rpt
-if {$round == 1} {
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) eq "1"}]
+if {$round == 1 && !$full_route} {
   close [open $report_file w]
 }
 
@@ -321,19 +322,32 @@ set_routing_layers -signal $signal_bottom_layer-$top_routing_layer \
 set drc_file $reports/eco_round${round}_drc.rpt
 file delete $drc_file
 # The detailed router can stop on a pin that it finds no access to (DRT-1231),
-# also on nets that were not touched. The round then destroys every signal
-# wire and routes the top again on the kept guides.
-if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1} message]} {
+# also on nets that were not touched. A second detailed_route in the same
+# session is no fresh route: the router keeps its own copy of the design, and
+# on the candidate of a5212fb round 1's route of every wire after such a stop
+# kept 154 violations from its early iterations to its 64th. The round
+# therefore leaves a marker and stops, and eco/eco.mk runs it again in a new
+# session with ECO_FULL_ROUTE=1, which destroys every signal wire and routes
+# the top again on the kept guides.
+if {$full_route} {
   set report [open $report_file a]
-  puts $report "round $round: the detailed route stopped ($message); every wire is routed again on its guides"
+  puts $report "round $round: every wire is routed again on its guides, in a new session"
   close $report
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  file delete $drc_file
-  detailed_route -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1
+}
+if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1} message]} {
+  if {$full_route} {
+    error "round $round's route of every wire stopped ($message)"
+  }
+  set report [open $report_file a]
+  puts $report "round $round: the detailed route stopped ($message); the round runs again in a new session"
+  close $report
+  close [open $build_dir/${output}_full_route w]
+  error "round $round: the detailed route stopped; eco/eco.mk runs the round again with ECO_FULL_ROUTE=1"
 }
 set violations 0
 if {[file exists $drc_file]} {
