@@ -509,3 +509,24 @@ below its hold margin, and added 11 repeaters (1,077 cells in all). Its
 detailed route of 22 nets among the kept wires stopped at a pin without
 access (DRT-1231), and the round routed every wire again on its guides, as
 it is written to.
+
+Round 1 of the candidate's ECO revision stopped at
+``u_axi_slave/request_wdata[16]/SE`` (the pin of the top's second stop
+above), and its route of every wire, in the same session, reached 155
+violations in its 4th iteration and kept 154 to its 64th (M1 and M2 metal
+spacing 148, V5 cut spacing 6), so the round stopped with an error. From
+bdd388f a round that stops so leaves a marker and ends, and ``eco/eco.mk``
+runs it once again in a new session with ``ECO_FULL_ROUTE=1``, which
+destroys every signal wire before the route. That path has not run yet; the
+recipe's shell passed ``bash -n`` and the script's braces close.
+
+The release clone's top ECO stage and finishing wrote ``7_eco.odb`` and
+``8_final.odb`` equal byte for byte to the candidate's (setup +41.87 ps,
+hold +11.14 ps in the stage's report), so the candidate's ``clocks``,
+``slack`` and ``electrical`` runs above were made on the same top database.
+At this record's last entry the release clone was in the ECO revision's
+first stages, with bdd388f.
+
+Excerpts: ``runs/reports/alavus_xbar_release_1_1_candidate.txt``,
+``runs/reports/lane_quad_release_1_1_record.txt`` and
+``runs/reports/alavus_xbar_eco_release_1_1_candidate_round1.txt``.

@@ -189,7 +189,9 @@ for Release 1.1:
   change had run (run records, Release 1.1 work, Second candidate and the
   release clone). Its sign-off runs first with `--record`, whose figures
   are committed to `runs/signoff.csv`, and then with `--release` on the same
-  build; the figures recorded now are Release 1.0's.
+  build. `lane_quad`'s rows are the release clone's own (SIGNOFF PASS, 28
+  passed, with `--record`); the top's and the ECO revision's are still
+  Release 1.0's.
 - A second candidate build of the current scripts (partition of 333271d,
   top from 30bd8d9 on) fixed two of the first candidate's faults at the top:
   sign-off's `clocks`, `slack` and `electrical` pass, with the worst clock
@@ -199,9 +201,13 @@ for Release 1.1:
   ECO net over 320 ps on global route wires, a repeater driving 64 scan
   enable pins, after four repeater passes and again after six; from a5212fb
   a repeater on a net of over 16 new loads takes the farther half of them,
-  and the revision then passed that point and routed with no violation.
-  The release clone's partition and top databases equal the candidate's bit
-  for bit as far as both have run (partition final, top global route), so
+  and the revision then passed that point and its first route had no
+  violation. Its round 1 stopped at a pin without access (DRT-1231), and
+  its route of every wire in the same session kept 154 violations. From
+  bdd388f such a round runs once again in a new session and routes every
+  wire there; that path has not run yet.
+  The release clone's partition and top databases equal the candidate's
+  byte for byte as far as both have run (both levels' final databases), so
   the candidate's sign-off runs foretell the release build's; only the
   release build's own runs sign it off.
 - Kept wires. Neither level's ECO stage routes among kept wires any more:
@@ -225,7 +231,9 @@ the top's worst slew 307.8 ps at a partition input pin, worst fanouts 68 and
 electrical of each level). The rounds of 6888b23, run as a test on the
 release 1.0 base, repair them: sign-off's `electrical` and `slack` checks
 pass on the result (runs/reports, alavus_xbar_eco rounds on release 1.0
-signoff electrical).
+signoff electrical). The ECO revision's size goal is now a fraction of the base that make
+builds, at most 0.05, in place of Release 1.0's fixed 1,167 cells; on the
+first candidate it read 0.0475 (1,100 of 23,158 cells) and passed.
 
 Listed weaknesses of Release 1.0:
 
