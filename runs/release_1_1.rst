@@ -530,3 +530,8 @@ first stages, with bdd388f.
 Excerpts: ``runs/reports/alavus_xbar_release_1_1_candidate.txt``,
 ``runs/reports/lane_quad_release_1_1_record.txt`` and
 ``runs/reports/alavus_xbar_eco_release_1_1_candidate_round1.txt``.
+
+The release clone's finished top, as ``make final`` draws it
+(``reports/8_final.png``; not yet signed off):
+
+.. image:: images/alavus_xbar_release_1_1_clone_final.png
