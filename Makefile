@@ -145,9 +145,9 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route
 	$(call openroad,7_route,flow/scripts/detail_route.tcl)
 
 # The ECO stage repairs the hold misses and the design rule violations that
-# the extracted wires show, on the routed database, and routes only the nets
-# that it changes. With nothing to repair, it passes the database on. The
-# wires are extracted in a session of their own first.
+# the extracted wires show, on the routed database, and routes every signal
+# wire again on its global route guides. With nothing to repair, it passes the
+# database on. The wires are extracted in a session of their own first.
 $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 	$(call openroad,7_eco_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=7_route)
 	$(call openroad,7_eco,flow/scripts/eco.tcl)

@@ -81,8 +81,10 @@ high. The logic leaves reset at edge 4, and the ready outputs stay low at every
 ``clk_axi``. While the core is in reset the transmit lanes are in electrical
 idle, the slave accepts no transfer, and a transfer that it accepted before is
 answered with SLVERR. The configuration registers return to their reset
-values. The first transfer after a core reset is accepted one or two
-``clk_axi`` cycles after the logic leaves reset.
+values. The sequence memories keep their entries, and the staging registers
+clear to 0. The first transfer after a core reset can be accepted from edge 8
+of the release when edge 4 is a ``clk_axi`` edge, and from edge 9 when it is
+not.
 
 ``rst_axi_n`` resets the AXI4-Lite slave alone. It is registered twice in
 ``clk_axi``, and the slave is in reset from the second ``clk_axi`` edge after

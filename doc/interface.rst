@@ -50,7 +50,7 @@ Port                        Dir    Width    Clock     Function
 ==========================  =====  =======  ========  ==========================================
 
 Between transfers the outputs hold still. ``phy_Q_tx_data`` keeps the symbols
-of the last slot until the next one (0 after reset and in electrical idle),
+of the last slot until the next one (0 after reset, and from electrical idle until the next slot),
 ``s_axi_rdata`` and ``s_axi_rresp`` keep the last read response and
 ``s_axi_bresp`` the last write response (0 after reset of the slave). During a
 COM burst ``tx_data`` carries the ALIGNs of the burst in its slots.
@@ -72,9 +72,9 @@ set, and a write with no strobe set changes nothing and answers OKAY.
 An address that maps to nothing answers SLVERR, and a read that answers SLVERR
 returns 0. So does a write to a sequence memory whose sequencer is busy,
 whatever its strobes, and the memory and the staging register are unchanged.
-After a core reset the first transfer is accepted one or two ``clk_axi``
-cycles after the logic leaves reset, because the slave also waits for the
-register bus to be idle.
+After a core reset the first transfer can be accepted from edge 8 of the
+release when edge 4 is a ``clk_axi`` edge, and from edge 9 when it is not,
+because the slave also waits for the register bus to be idle.
 
 Partition ports
 ---------------
@@ -172,8 +172,8 @@ their clear) answer OKAY and change nothing. SEQ_x_STATUS: bit 0 ``busy``, bits 
 sent when idle (0 after reset).
 
 Sequence memory: a write of the low word is held in a staging register of its
-link, byte by byte as ``wstrb`` selects. A write of the high word writes the
-whole entry into the memory: the staged low word, the selected high bytes, and
+link, byte by byte as ``wstrb`` selects. A write of the high word with any
+strobe set writes the whole entry into the memory: the staged low word, the selected high bytes, and
 the entry's other high bytes as they were. Software therefore writes the low word first. A read of
 either half reads the memory. Writes are rejected while the link's sequencer
 is busy; reads are always allowed.

@@ -214,7 +214,8 @@ has taken the current one. An entry with an empty mask is skipped. ``abort``
 stops the sequencer after the current entry, which is still sent, and sets
 ``done`` only if that entry has ``last``. Entries already in an injection queue
 are not recalled. An entry with an empty mask and ``last`` set ends the
-sequence. A lane takes at most one entry every other cycle.
+sequence as a sent last entry does: ``done`` is set, and SEQ_x_STATUS shows
+that entry. A lane takes at most one entry every other cycle.
 
 Entry format
 ~~~~~~~~~~~~
@@ -223,7 +224,8 @@ Entry format
 Bits     Field      Meaning
 =======  =========  ===========================================================
 31:0     dword      the word to insert or substitute
-32       primitive  its primitive flag
+32       primitive  its primitive flag, set only when bits 7:0 hold one of the
+                    twelve K characters
 40:33    lanes      target lanes of the link: 3:0 the host-side quad's lanes
                     0 to 3, 7:4 the target-side quad's lanes 0 to 3
 43:41    opcode     0 insert, 1 substitute, 2 drop, 3 duplicate, 4 lane drop,
@@ -262,7 +264,9 @@ Substitute, drop and duplicate
   and the stream's own ALIGNs count, while inserted ALIGNs and the repeat of a
   duplicate do not. Substitute sends the entry's dword and primitive flag in
   place of the target. Drop sends nothing for it, and its slot takes the next
-  word by the usual rules, so an ALIGN when the FIFO holds nothing else.
+  word by the usual rules, as if the target had not been in the FIFO, so a
+  word that arrives in that cycle falls through at a low mark of 0, and an
+  ALIGN is sent when the FIFO holds nothing else.
   Duplicate sends the target twice in consecutive slots. The queue holds the
   entry until the operation has acted, so operations act in sequence order.
   The decision is taken where the word is read from the FIFO (stage 10). A
@@ -294,6 +298,8 @@ next SOF. During a wait the stream flows as usual.
 Burst, lane-drop and wait entries stay at the head of the queue, and in its
 reported occupancy, until they finish. The LANE_CTRL lane-drop bit acts like a
 lane-drop entry for as long as it is set, and no new entry starts meanwhile.
+A burst, lane drop or wait that is already running keeps counting its cycles
+under the bit.
 
 "Between frames" follows the words sent in slots, whatever their source: after
 a sent EOF and before the next sent SOF. A burst does not change it, so when a
@@ -325,8 +331,9 @@ Port            Clock           Notes
 ``rst_axi_n``   ``clk_axi``     synchronous, active low, resets the slave alone
 ==============  ==============  ===============================================
 
-``clk_axi`` is a generated clock of ``clk_core`` (divide by 2) in the
-constraints, so the two are timed together and form one domain. Nothing in the
+The constraints create ``clk_axi`` on its own port, with its edges at 0 and
+1,000 ps of a 2,000 ps period, and sign-off declares the two clocks related,
+so the two are timed together and form one domain. Nothing in the
 block is asynchronous, and there is no synchronizer.
 
 Reset pipeline
@@ -354,6 +361,8 @@ reset, whatever the phase of ``clk_axi``. While the core is in reset every
 transmit lane is in electrical idle with ``tx_valid`` low, the slave accepts no
 transfer, and a transfer that it accepted before is answered with SLVERR. The
 register bus and every configuration register return to their reset values.
+The sequence memories keep their entries, and the staging registers clear
+to 0.
 
 ``rst_axi_n`` is registered twice in ``clk_axi``, so the slave is reset from the
 second ``clk_axi`` edge after the pin is sampled low. While it is in reset it
@@ -641,8 +650,9 @@ The flow repairs timing on estimated wires, and sign-off reads extracted ones,
 so each level keeps a margin that the first full pass measured. The ECO stage
 then repairs what is left on the routed database with extracted wires. It
 gives each driver of a net over the slew, capacitance or fanout limits the
-next larger cell of its kind, and puts a delay cell ahead of each endpoint
-below its hold margin.
+next larger cell of its kind, puts a delay cell ahead of each endpoint below
+its hold margin, and routes every signal wire again on its global route
+guides.
 
 =======================  ===========  ===========  ===================================================
 Margin                   lane_quad    alavus_xbar  Derivation
@@ -660,8 +670,11 @@ slew (ECO stage)         288 ps       288 ps       10% under the cells' 320 ps, 
 tree balance offset      none         -15 ps       routed, flat timing read the top's registers 18 ps
                                                    and the partitions' 2.5 ps later than the tree's
                                                    estimate (closure pass)
-hold at FF (ECO stage)   1 ps         3 ps         on extracted wires; the ECO stage routes only the
-                                                   nets that it changes, and keeps every other wire
+hold at FF (ECO stage)   3 ps         8 ps         on extracted wires; the stage's own route moved a
+                                                   partition endpoint from +1.05 to +0.09 ps, and
+                                                   sign-off times a top scan input from a reference
+                                                   pin 4 ps earlier than the flow (+0.3 against
+                                                   +4.4 ps)
 =======================  ===========  ===========  ===================================================
 
 Hold repair uses HB1xp67 only. Its delay at FF is 90% of a BUFx2's in 80% of

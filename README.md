@@ -158,7 +158,9 @@ rules build the base first, then the patched sources and their synthesis,
 check the partition's abstract, timing views and GDS against the hashes of
 the files that the base top was built with, and then run the physical ECO
 with its first route, up to three rounds on the extracted wires (each routes
-only the nets on its own new cells and keeps every other wire), the finishing
+only the nets on its own new cells and keeps every other wire, unless the
+router finds a pin without access, when the round routes every signal wire
+again in a new session), the finishing
 stage, the views and the hand-off in `build/handoff/alavus_xbar_eco/`.
 `make -f eco/eco.mk eco-frozen-bad-input` shows the partition check failing
 on a changed hash. Its sign-off configuration is
