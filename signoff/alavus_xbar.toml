@@ -58,8 +58,13 @@ reason = "registers are 32-bit words, so the byte offset within a word is not de
 # TIED PARTITION OUTPUTS
 [[crossing]]
 scheme = "static"
-from = ["u_quad_a_host.xbar_inject_fill", "u_quad_a_target.xbar_inject_fill", "u_quad_b_host.xbar_inject_fill", "u_quad_b_target.xbar_inject_fill"]
-reason = "the top bit of each lane's 5-bit injection fill is tied to 0 in the partition, since the queue holds at most 12 entries, so its timing view has no arc for it; the other bits are clocked by clk_core and do not cross"
+from = [
+  "u_quad_a_host.xbar_inject_fill[4]", "u_quad_a_host.xbar_inject_fill[9]", "u_quad_a_host.xbar_inject_fill[14]", "u_quad_a_host.xbar_inject_fill[19]",
+  "u_quad_a_target.xbar_inject_fill[4]", "u_quad_a_target.xbar_inject_fill[9]", "u_quad_a_target.xbar_inject_fill[14]", "u_quad_a_target.xbar_inject_fill[19]",
+  "u_quad_b_host.xbar_inject_fill[4]", "u_quad_b_host.xbar_inject_fill[9]", "u_quad_b_host.xbar_inject_fill[14]", "u_quad_b_host.xbar_inject_fill[19]",
+  "u_quad_b_target.xbar_inject_fill[4]", "u_quad_b_target.xbar_inject_fill[9]", "u_quad_b_target.xbar_inject_fill[14]", "u_quad_b_target.xbar_inject_fill[19]"
+]
+reason = "the top bit of each lane's 5-bit injection fill (bits 4, 9, 14 and 19) is tied to 0 in the partition, since the queue holds at most 12 entries, so its timing view has no arc for it; the other 64 bits feed the arbiters' injection grant in clk_core and are timed"
 
 # POWER
 [power]
