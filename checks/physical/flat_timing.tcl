@@ -1,15 +1,18 @@
 source checks/physical/flat_load.tcl
 
 # SLACK
-# Setup is judged at the slow corner and hold at the fast one, each in a
-# session of its own.
-set side [dict get {slow max fast min} $corner]
-set check [dict get {max setup min hold} $side]
-set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-set violations [sta::endpoint_violation_count $side]
-verdict $check [expr {$worst >= 0.0}] \
-  [format "WNS %+.1f ps, TNS %.1f ps, %d failing endpoints, whole chip flat in $mode at $corner" $worst $total $violations]
+# Each session judges setup and hold at its own corner. Hold is judged at the
+# slow corner too, since the wider clock skew there can outweigh the slower
+# data paths.
+set summary {}
+foreach {side check} {max setup min hold} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set violations [sta::endpoint_violation_count $side]
+  verdict $check/$mode/$corner [expr {$worst >= 0.0}] \
+    [format "WNS %+.1f ps, TNS %.1f ps, %d failing endpoints, whole chip flat" $worst $total $violations]
+  lappend summary [format "%s WNS %+.1f ps" $check $worst]
+}
 
 # PARTITION CROSSINGS
 proc worst_path {side pins} {
@@ -28,33 +31,41 @@ proc path_line {label path} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
 }
 
-say "worst $check paths through the partition boundaries (slack in ps, start -> end):"
-set crossing_worst ""
 set crossing_pins {}
 foreach quad $quad_names {
-  foreach {direction label} {input into output "out of"} {
-    set pins [get_pins -filter "direction == $direction" $quad/*]
-    set crossing_pins [concat $crossing_pins $pins]
-    set path [worst_path $side $pins]
-    say [path_line "$label $quad" $path]
-    if {$path ne "" && ($crossing_worst eq "" || [get_property $path slack] < $crossing_worst)} {
-      set crossing_worst [get_property $path slack]
-    }
+  foreach direction {input output} {
+    set crossing_pins [concat $crossing_pins [get_pins -filter "direction == $direction" $quad/*]]
   }
 }
-if {$crossing_worst eq ""} {
-  verdict ${check}_crossings 0 "no constrained path crosses a partition boundary"
-} else {
-  verdict ${check}_crossings [expr {$crossing_worst >= 0.0}] \
-    [format "worst %s slack across a partition boundary %+.1f ps" $check $crossing_worst]
+foreach {side check} {max setup min hold} {
+  say "worst $check paths through the partition boundaries (slack in ps, start -> end):"
+  set crossing_worst ""
+  foreach quad $quad_names {
+    foreach {direction label} {input into output "out of"} {
+      set path [worst_path $side [get_pins -filter "direction == $direction" $quad/*]]
+      say [path_line "$label $quad" $path]
+      if {$path ne "" && ($crossing_worst eq "" || [get_property $path slack] < $crossing_worst)} {
+        set crossing_worst [get_property $path slack]
+      }
+    }
+  }
+  if {$crossing_worst eq ""} {
+    verdict ${check}_crossings/$mode/$corner 0 "no constrained path crosses a partition boundary"
+  } else {
+    verdict ${check}_crossings/$mode/$corner [expr {$crossing_worst >= 0.0}] \
+      [format "worst %s slack across a partition boundary %+.1f ps" $check $crossing_worst]
+  }
 }
 
 # PATH REPORT
 set paths_report [file rootname $::env(PHYSICAL_REPORT)]_paths.rpt
-report_checks -path_delay $side -through $crossing_pins -group_path_count 10 -fields {slew cap fanout} \
-  -digits 1 > $paths_report
-report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths_report
+file delete $paths_report
+foreach side {max min} {
+  report_checks -path_delay $side -through $crossing_pins -group_path_count 10 -fields {slew cap fanout} \
+    -digits 1 >> $paths_report
+  report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths_report
+}
 say "paths: $paths_report"
 
-finish [format "%s WNS %+.1f ps in %s at %s, from the %s top and %s partition" $check $worst $mode $corner \
+finish [format "%s in %s at %s, from the %s top and %s partition" [join $summary {, }] $mode $corner \
   $::env(PHYSICAL_TOP_STAGE) $::env(PHYSICAL_PARTITION_STAGE)]

@@ -12,6 +12,7 @@ TOP_STAGE ?= 8_final
 # The ECO revision gives its own build folder, constraints and output folder.
 TOP_CONSTRAINTS ?= constraints/alavus_xbar
 FLAT_MODES := func shift
+# A flat timing session judges setup and hold at its corner.
 FLAT_CORNERS := slow fast
 
 # INPUTS
@@ -62,7 +63,8 @@ sta_session = sta -no_init -no_splash -exit checks/physical/$(1).tcl
 openroad_session = openroad -exit -no_init -threads 2 checks/physical/$(1).tcl
 
 # Each session of a check runs even when one before it fails; the check then
-# fails with the summary lines of all of them.
+# fails with the summary lines of all of them, and with the verdicts that name
+# their mode and corner (setup/func/slow).
 define sessions
 @mkdir -p $(PHYSICAL_OUT)
 @failed=0; \
@@ -71,6 +73,7 @@ for session in $(2); do \
   echo "$(1) $$mode $$corner > $(PHYSICAL_OUT)/$(1)_$${mode}_$${corner}.log"; \
   $(call flat_environment,$(1),$${mode},$${corner}) $(call sta_session,$(1)) \
     > $(PHYSICAL_OUT)/$(1)_$${mode}_$${corner}.log 2>&1 || failed=1; \
+  grep -E "^(PASS|FAIL) [a-z_]+/$${mode}/$${corner}:" $(PHYSICAL_OUT)/$(1)_$${mode}_$${corner}.rpt; \
   grep -E '^(PASS|FAIL) $(1):' $(PHYSICAL_OUT)/$(1)_$${mode}_$${corner}.rpt || failed=1; \
 done; \
 exit $$failed
@@ -128,8 +131,9 @@ broken_partition = PHYSICAL_PARTITION_NETLIST=$(BAD)/$(1).v PHYSICAL_PARTITION_S
 # The broken netlists are made from the good ones: the last partition
 # instance linked to a module that no netlist holds; every clock tree buffer
 # of the partition swapped for an RVT BUFx4, which makes its registers late
-# against the top's; common LVT and RVT masters, the hold cells among them,
-# swapped for their SLVT twins.
+# against the top's, so that the skew fails and so does hold at the slow
+# corner on the top's paths into the partitions; common LVT and RVT masters,
+# the hold cells among them, swapped for their SLVT twins.
 $(BAD)/top_unlinked.v: $(TOP_NETLIST)
 	@mkdir -p $(@D)
 	sed 's/^\( *\)lane_quad u_quad_b_target /\1lane_quad_spare u_quad_b_target /' $< > $@
@@ -172,6 +176,8 @@ check-physical-bad-input: $(DERIVED_INPUTS) $(BAD_INPUTS)
 	  PHYSICAL_SDC=tests/cases/physical_core_clock_only.sdc $(call sta_session,flat_timing),^FAIL clocks: .*1 missing \(clk_axi\))
 	$(call refuse,slow_tree,$(call flat_environment,clock_skew,func,fast) $(call bad_report,slow_tree) \
 	  $(call broken_partition,partition_slow_tree) $(call sta_session,clock_skew),^FAIL skew_clk_core: )
+	$(call refuse,slow_tree_hold,$(call flat_environment,flat_timing,func,slow) $(call bad_report,slow_tree_hold) \
+	  $(call broken_partition,partition_slow_tree) $(call sta_session,flat_timing),^FAIL hold/func/slow: )
 	$(call refuse,slvt,$(netlist_environment) $(call bad_report,slvt) $(call broken_top,top_slvt) \
 	  $(call broken_partition,partition_slvt) $(call sta_session,vt_mix),^FAIL slvt_chip: )
 	$(call refuse,crowded,$(utilization_environment) $(call bad_report,crowded) \

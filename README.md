@@ -144,7 +144,10 @@ project's own gate-level checks run from `checks/checks.mk`:
 The project's own physical checks (flat timing and skew across the
 hierarchy, Vt mix, utilization and channels) run from
 `checks/physical/physical.mk` on the final databases, and
-`check-physical-bad-input` feeds each a broken input that must fail:
+`check-physical-bad-input` feeds each a broken input that must fail. Flat
+timing runs one session for each mode and corner, and each session judges
+both setup and hold there, so hold is judged at SS as well as at FF. Its
+verdict lines name the check, mode and corner (`hold/func/slow`):
 
     make -f checks/physical/physical.mk check-physical
     make -f checks/physical/physical.mk check-physical-bad-input
@@ -222,6 +225,9 @@ for Release 1.1:
 - On the partition 11 pins of one 63-load net stay between the ECO stage's
   288 ps and the constraints' 320 ps after its driver is resized to BUFx24,
   in the release build of 6888b23 as on the candidate.
+- Flat hold at SS and flat setup at FF. The flat timing check now judges
+  both in every mode and in both revisions, but no finished build has run
+  it yet, so the flat hold figures in the targets above are FF figures only.
 
 Done toward Release 1.1: under the new limits sign-off's `electrical` check
 passes on the release 1.0 `lane_quad` and `alavus_xbar` (19 of 19 items each;
