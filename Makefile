@@ -32,7 +32,8 @@ define openroad
 	echo "$(1) $$(($$(date +%s) - start)) s at $(THREADS) threads" > $(BUILD)/logs/$(1).runtime
 endef
 
-.PHONY: synth floorplan pdn gpl place cts route eco final views handoff check check-bad-input image ci signoff signoff-tools FORCE
+.PHONY: synth floorplan pdn gpl place cts route eco final views handoff check check-final check-bad-input image ci signoff \
+  signoff-tools FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -186,11 +187,19 @@ handoff: $(VIEWS) $(BUILD)/8_final.odb
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_DB ?= $(BUILD)/5_place.odb
-export CHECK_DB
+CHECK_REVISION ?=
+export CHECK_DB CHECK_REVISION
 
 check: $(CHECK_DB)
 	@mkdir -p $(BUILD)/logs
 	openroad -exit -no_init -log $(BUILD)/logs/check.log checks/floorplan_check.tcl
+
+# The same check on a finished database, which it does not build: make signoff
+# runs it on each level's and on the ECO revision's. Its log goes beside the
+# database.
+check-final:
+	@mkdir -p $(dir $(CHECK_DB))logs
+	openroad -exit -no_init -log $(dir $(CHECK_DB))logs/check_final.log checks/floorplan_check.tcl
 
 # LAYOUT PICTURE
 IMAGE_STAGE ?= 5_place
@@ -200,12 +209,25 @@ export IMAGE_STAGE IMAGE_WIDTH
 image: $(BUILD)/$(IMAGE_STAGE).odb
 	xvfb-run -a openroad -exit -no_init -gui -log $(BUILD)/logs/image.log flow/scripts/image.tcl > /dev/null
 
-# The check must refuse a floorplan that breaks its rules.
+# The check must refuse a floorplan that breaks its rules. The top's case is
+# judged as the ECO revision, with an abstract of the partition that has only
+# its outline, obstructions and a few PHY pins. It breaks the keep-out, the
+# north gap, the ECO channel and the moved pins' edge and order, and each must
+# fail by name.
+TOP_BAD_FLOORPLAN_FAILS := keep_out_empty north_gap eco_channel pins_moved
+
 check-bad-input:
-	@mkdir -p build/$(PARTITION)/logs
-	! DESIGN=$(PARTITION) CHECK_DB=tests/cases/lane_quad_bad_floorplan.def \
+	@mkdir -p build/$(PARTITION)/logs build/alavus_xbar_eco/logs
+	! DESIGN=$(PARTITION) CHECK_DB=tests/cases/lane_quad_bad_floorplan.def CHECK_REVISION= \
 	  openroad -exit -no_init -log build/$(PARTITION)/logs/check_bad_input.log checks/floorplan_check.tcl > /dev/null
 	grep -E '^FAIL' build/$(PARTITION)/logs/check_bad_input.log
+	! DESIGN=alavus_xbar CHECK_DB=tests/cases/alavus_xbar_eco_bad_floorplan.def CHECK_REVISION=eco \
+	  CHECK_BLOCK_LEFS=tests/cases/floorplan_lane_quad_abstract.lef \
+	  openroad -exit -no_init -log build/alavus_xbar_eco/logs/check_bad_input.log checks/floorplan_check.tcl > /dev/null
+	@for name in $(TOP_BAD_FLOORPLAN_FAILS); do \
+	  grep -E "^FAIL $$name: " build/alavus_xbar_eco/logs/check_bad_input.log \
+	    || { echo "the top's bad floorplan did not fail $$name"; exit 1; }; \
+	done
 
 # SIGN-OFF
 # Both levels are built to their GDS, the partition first, since the top is
@@ -218,6 +240,7 @@ ECO_CHECK_ARGUMENTS := DESIGN=alavus_xbar NETLIST_STAGE=final DESIGN_BUILD=build
   CHECK_OUT=build/checks/alavus_xbar_eco
 ECO_PHYSICAL_ARGUMENTS := TOP_BUILD=build/alavus_xbar_eco TOP_CONSTRAINTS=constraints/alavus_xbar_eco \
   PHYSICAL_OUT=build/physical_eco
+ECO_FLOORPLAN_ARGUMENTS := DESIGN=alavus_xbar CHECK_DB=build/alavus_xbar_eco/8_final.odb CHECK_REVISION=eco
 # Every tool that a step below calls is looked for first, so that a build on a
 # new machine cannot stop hours in for want of one.
 SIGNOFF_TOOLS := yosys openroad sta klayout xvfb-run verilator iverilog vvp python3 signoff patch sha256sum awk sed
@@ -238,9 +261,12 @@ signoff: signoff-tools
 	$(MAKE) -f eco/eco.mk eco-handoff
 	@failed=0; \
 	for step in "-f flow/signoff.mk signoff-whole" \
+	  "check-final DESIGN=$(PARTITION) CHECK_DB=build/$(PARTITION)/8_final.odb" \
+	  "check-final DESIGN=alavus_xbar CHECK_DB=build/alavus_xbar/8_final.odb" \
 	  "-f checks/checks.mk check-scan-flush check-reset-sim DESIGN=$(PARTITION) NETLIST_STAGE=final" \
 	  "-f checks/checks.mk check-scan-flush check-reset-sim DESIGN=alavus_xbar NETLIST_STAGE=final" \
 	  "-f checks/physical/physical.mk check-physical" \
+	  "check-final $(ECO_FLOORPLAN_ARGUMENTS)" \
 	  "-f checks/checks.mk check-scan-flush check-reset-sim $(ECO_CHECK_ARGUMENTS)" \
 	  "-f checks/physical/physical.mk check-physical $(ECO_PHYSICAL_ARGUMENTS)" \
 	  "-f eco/eco.mk eco-frozen-bad-input"; do \

@@ -18,6 +18,8 @@ set targets {
     chains {clk_core {16 17 18} clk_axi {19}}
     keep_out 25.0
     channel 12.0
+    eco_moved_quad u_quad_b_target
+    eco_cell_prefix eco_phy_
   }
 }
 if {![dict exists $targets $design]} {
@@ -25,7 +27,17 @@ if {![dict exists $targets $design]} {
 }
 set target [dict get $targets $design]
 
+# The ECO revision (CHECK_REVISION=eco) keeps the targets of its base, except
+# for the PHY pins of the quad that it moves and for its own cells.
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : ""}]
+if {$revision ni {"" eco} || ($revision eq "eco" && ![dict exists $target eco_moved_quad])} {
+  error "no floorplan targets for revision '$revision' of $design"
+}
+
 # DATABASE
+if {![file readable $database]} {
+  error "$database is missing"
+}
 if {[file extension $database] eq ".def"} {
   read_lef $tech_lef
   foreach lef $cell_lefs {
@@ -34,8 +46,14 @@ if {[file extension $database] eq ".def"} {
   foreach master $memory_masters {
     read_lef $lef_dir/$master.lef
   }
-  foreach hardened $hardened_blocks {
-    read_lef build/$hardened/views/$hardened.lef
+  # A test case can bring its own partition abstract.
+  if {[info exists ::env(CHECK_BLOCK_LEFS)]} {
+    set block_lefs $::env(CHECK_BLOCK_LEFS)
+  } else {
+    set block_lefs [lmap hardened $hardened_blocks {string cat build/$hardened/views/$hardened.lef}]
+  }
+  foreach lef $block_lefs {
+    read_lef $lef
   }
   read_def $database
 } else {
@@ -110,16 +128,30 @@ set macros [lmap inst [$block getInsts] {
 }]
 
 # UTILIZATION
+# The band is a placement target. A routed or finished database also holds
+# clock tree and hold cells, and decap and fill (one LEF class, left out
+# here), so its figure is printed without a verdict. check-utilization judges
+# the finished partition against the hand-off's limit.
 set used 0.0
+set spacers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr spacers
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $used / $core_area}]
 lassign [dict get $target utilization] low high
-verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.1f %% of the core, target %.0f to %.0f %%" $utilization $low $high]
+if {$spacers == 0} {
+  verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f %% of the core, target %.0f to %.0f %%" $utilization $low $high]
+} else {
+  puts [format "utilization: %.1f %% of the core without %d decap and fill cells, not judged past placement\
+    (placement target %.0f to %.0f %%)" $utilization $spacers $low $high]
+}
 
 # ROUTING LAYERS
 set top_layer [dict get $target top_layer]

@@ -168,10 +168,16 @@ proc partition_pin_x {net} {
   }
   return ""
 }
+set moved_quad [expr {$revision eq "eco" ? [dict get $target eco_moved_quad] : ""}]
+set moved {}
 set misplaced {}
 set phy_count 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^phy_(a|b)_(host|target)_} [$bterm getName] -> link side]} {
+    continue
+  }
+  if {"u_quad_${link}_$side" eq $moved_quad} {
+    lappend moved $bterm
     continue
   }
   incr phy_count
@@ -184,6 +190,40 @@ foreach bterm [$block getBTerms] {
 }
 verdict pins_phy [expr {[llength $misplaced] == 0 && $phy_count > 0}] \
   "$phy_count PHY pins, [llength $misplaced] not on their edge within 1 um of their partition's pin [lrange $misplaced 0 4]"
+
+# MOVED PINS
+# The ECO revision's ports of the moved quad reach their partition pins
+# through stage flops, so they are matched to those pins by name. Each stands
+# on the east edge south of the keep-out, and they keep the base's order:
+# south to north as their partition pins run west to east.
+if {$revision eq "eco"} {
+  set quad [$block findInst $moved_quad]
+  set misplaced {}
+  set order {}
+  foreach bterm $moved {
+    set name [$bterm getName]
+    set box [pin_box $bterm]
+    set partition_pin [expr {$quad eq "NULL" ? "NULL" : [$quad findITerm [regsub {^phy_[ab]_(host|target)_} $name phy_]]}]
+    if {[pin_edge $bterm] ne "east" || [$box yMax] > $keep_y0 || $partition_pin eq "NULL"} {
+      lappend misplaced $name
+      continue
+    }
+    set partition_box [$partition_pin getBBox]
+    lappend order [list [expr {[$partition_box xMin] + [$partition_box xMax]}] [expr {[$box yMin] + [$box yMax]}] $name]
+  }
+  set unordered {}
+  set previous ""
+  foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry partition_x y name
+    if {$previous ne "" && $y <= $previous} {
+      lappend unordered $name
+    }
+    set previous $y
+  }
+  verdict pins_moved [expr {[llength $moved] > 0 && [llength $misplaced] == 0 && [llength $unordered] == 0}] \
+    "[llength $moved] PHY pins of $moved_quad, [llength $misplaced] not on the east edge south of the keep-out\
+    [lrange $misplaced 0 4], [llength $unordered] out of their partition pins' order [lrange $unordered 0 4]"
+}
 set misplaced {}
 set west_ports [concat [port_names s_axi_*] [port_names status_*] [port_names scan_*] clk_core clk_axi rst_core_n rst_axi_n]
 foreach name $west_ports {
@@ -201,6 +241,7 @@ set partition_east [[[dict get $partitions btarget] getBBox] xMax]
 set port_rows_bottom [expr {[$core yMax] - $port_buffer_rows * $row_step}]
 set gap_cells {}
 set channel_cells {}
+set revision_cells 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -214,6 +255,8 @@ foreach inst [$block getInsts] {
   if {[overlaps $box $partition_east [$die yMin] [$die xMax] $keep_y0]} {
     if {[string match spare_* [$inst getName]]} {
       incr spare_flops [string match SDF* [$master getName]]
+    } elseif {$revision eq "eco" && [string match [dict get $target eco_cell_prefix]* [$inst getName]]} {
+      incr revision_cells
     } else {
       lappend channel_cells [$inst getName]
     }
@@ -221,5 +264,8 @@ foreach inst [$block getInsts] {
 }
 verdict north_gap [expr {[llength $gap_cells] == 0}] \
   "[llength $gap_cells] cells in the north gap below the port buffer rows [lrange $gap_cells 0 4]"
+# The ECO revision's own cells (repeaters, delay and port cells) may join
+# the channel's region, which is kept for such changes.
 verdict eco_channel [expr {[llength $channel_cells] == 0 && $spare_flops > 0}] \
-  "$spare_flops spare flops east of the partitions, [llength $channel_cells] other cells [lrange $channel_cells 0 4]"
+  "$spare_flops spare flops east of the partitions,[expr {$revision eq "eco" ? " $revision_cells cells of the revision," : ""}]\
+  [llength $channel_cells] other cells [lrange $channel_cells 0 4]"

@@ -126,9 +126,10 @@ which resizing does not mend. Every level's constraints set the design rules
 `make signoff` builds both levels and the ECO revision to GDS from a clean
 checkout, with their hand-off files, runs the whole sign-off on each, and
 then runs the project's own scan, reset and physical checks on the final
-netlists. It prints each level's verdict and fails unless all three end
-with SIGNOFF PASS. `make signoff SIGNOFF_FLAGS=--release` makes the sign-off
-runs release runs:
+netlists and the floorplan and scan check on each final database
+(`make check-final`). It prints each level's verdict and fails unless all
+three end with SIGNOFF PASS. `make signoff SIGNOFF_FLAGS=--release` makes
+the sign-off runs release runs:
 
     make synth|floorplan|pdn|gpl|place|cts|route|eco|final DESIGN=lane_quad|alavus_xbar
     make views|handoff DESIGN=lane_quad|alavus_xbar
@@ -171,7 +172,14 @@ on a changed hash. Its sign-off configuration is
 
 `make signoff` runs the ECO's hand-off after the base's, its whole sign-off
 run after the two levels', and the scan flush, reset simulation and physical
-checks on its final netlist too.
+checks on its final netlist too. The floorplan check judges the revision's
+final database with `CHECK_REVISION=eco`, which holds the 332 moved
+`phy_b_target_*` pins to the east edge, south of the keep-out, in the order of
+their partition pins, and lets the revision's own cells (`eco_phy_*`) stand
+in the ECO channel. On a routed or finished database the check prints the
+utilization without a verdict, since its band is a placement target and
+`check-utilization` judges the finished partition. `make check-bad-input`
+feeds it a partition and a top floorplan that break its rules.
 
 `build/` holds every output and can be a link to a scratch disk. A detailed
 route of the partition peaks at 20 GB, so two routers do not run together on
