@@ -126,9 +126,10 @@ which resizing does not mend. Every level's constraints set the design rules
 `make signoff` builds both levels and the ECO revision to GDS from a clean
 checkout, with their hand-off files, runs the whole sign-off on each, and
 then runs the project's own scan, reset and physical checks on the final
-netlists. It prints each level's verdict and fails unless all three end
-with SIGNOFF PASS. `make signoff SIGNOFF_FLAGS=--release` makes the sign-off
-runs release runs:
+netlists and the floorplan and scan check on each final database
+(`make check-final`). It prints each level's verdict and fails unless all
+three end with SIGNOFF PASS. `make signoff SIGNOFF_FLAGS=--release` makes
+the sign-off runs release runs:
 
     make synth|floorplan|pdn|gpl|place|cts|route|eco|final DESIGN=lane_quad|alavus_xbar
     make views|handoff DESIGN=lane_quad|alavus_xbar
@@ -144,7 +145,10 @@ project's own gate-level checks run from `checks/checks.mk`:
 The project's own physical checks (flat timing and skew across the
 hierarchy, Vt mix, utilization and channels) run from
 `checks/physical/physical.mk` on the final databases, and
-`check-physical-bad-input` feeds each a broken input that must fail:
+`check-physical-bad-input` feeds each a broken input that must fail. Flat
+timing runs one session for each mode and corner, and each session judges
+both setup and hold there, so hold is judged at SS as well as at FF. Its
+verdict lines name the check, mode and corner (`hold/func/slow`):
 
     make -f checks/physical/physical.mk check-physical
     make -f checks/physical/physical.mk check-physical-bad-input
@@ -170,7 +174,14 @@ on a changed hash. Its sign-off configuration is
 
 `make signoff` runs the ECO's hand-off after the base's, its whole sign-off
 run after the two levels', and the scan flush, reset simulation and physical
-checks on its final netlist too.
+checks on its final netlist too. The floorplan check judges the revision's
+final database with `CHECK_REVISION=eco`, which holds the 332 moved
+`phy_b_target_*` pins to the east edge, south of the keep-out, in the order of
+their partition pins, and lets the revision's own cells (`eco_phy_*`) stand
+in the ECO channel. On a routed or finished database the check prints the
+utilization without a verdict, since its band is a placement target and
+`check-utilization` judges the finished partition. `make check-bad-input`
+feeds it a partition and a top floorplan that break its rules.
 
 `build/` holds every output and can be a link to a scratch disk. A detailed
 route of the partition peaks at 20 GB, so two routers do not run together on
@@ -224,6 +235,9 @@ for Release 1.1:
 - On the partition 11 pins of one 63-load net stay between the ECO stage's
   288 ps and the constraints' 320 ps after its driver is resized to BUFx24,
   in the release build of 6888b23 as on the candidate.
+- Flat hold at SS and flat setup at FF. The flat timing check now judges
+  both in every mode and in both revisions, but no finished build has run
+  it yet, so the flat hold figures in the targets above are FF figures only.
 
 Done toward Release 1.1: under the new limits sign-off's `electrical` check
 passes on the release 1.0 `lane_quad` and `alavus_xbar` (19 of 19 items each;
