@@ -19,9 +19,9 @@
    localparam int QUAD_A_HOST = 0;
    localparam int QUAD_B_HOST = 1;
    localparam int QUAD_A_TARGET = 2;
-@@ -119,6 +120,12 @@
-   logic [39:0] driven_data [16];
-   int single_word_edge [16];
+@@ -127,6 +128,12 @@
+   int watch_edge [$];
+   int watch_idle_edge;                   // first edge with tx_elec_idle high, -1 before
  
 +  // LINK COPIES
 +  bit copy_link_a;                       // link B's receive lanes take link A's symbols
@@ -32,7 +32,7 @@
    // COUNTER VIEWS
    // Each register counter or sticky bit is a view of an event count since reset, less the count at
    // its last clear; the clear lands somewhere in the clearing write's window.
-@@ -363,15 +370,18 @@
+@@ -371,15 +378,18 @@
    endfunction
  
    // RECEIVE SIDE
@@ -53,7 +53,7 @@
          stream_valid[lane][slot] = 1;
          stream_item[lane][slot] = item;
          if (item.code_error)
-@@ -465,35 +475,42 @@
+@@ -473,35 +483,42 @@
    endfunction
  
    // TRANSMIT SIDE
@@ -102,7 +102,7 @@
          if (seen_valid !== 1'b0 || seen_data !== '0 || $isunknown(seen_idle))
            fail_stop($sformatf("output %0d leaving core reset (pin low from edge %0d to %0d): valid %b idle %b data %h",
                                index, core_fall, core_rise, seen_valid, seen_idle, seen_data));
-@@ -501,8 +518,12 @@
+@@ -509,8 +526,12 @@
        end
        if (tracker[index].active) begin
          string message;
@@ -117,7 +117,7 @@
          if (message != "")
            fail_stop(message);
          else begin
-@@ -536,7 +557,13 @@
+@@ -567,7 +588,13 @@
      for (int lane = 0; lane < 16; lane++) begin
        logic [39:0] word;
        bit valid;
@@ -132,7 +132,7 @@
          valid = single_word_edge[lane] == now + 1;
          if (valid) begin
            word = encode_dword(ALIGN_DWORD, 1'b1, source[lane].rd);
-@@ -552,6 +579,24 @@
+@@ -583,6 +610,24 @@
        rx_valid[lane / 4][lane % 4] = valid;
        rx_data[lane / 4][40*(lane % 4) +: 40] = valid ? word : 40'h0;
      end
@@ -157,7 +157,7 @@
    endfunction
  
    // SEQUENCER STATUS
-@@ -792,17 +837,20 @@
+@@ -823,18 +868,21 @@
    endfunction
  
    // PER-CYCLE WORK
@@ -168,6 +168,7 @@
      now = cycle;
 +    receive_step(now);
 +    transmit_step(now);
++    watch_step(now);
      if (first_reset_done && now == core_fall + CORE_RESET_STAGES)
        core_reset_models(now);
      if (first_reset_done && now == core_rise + CORE_RESET_STAGES - 1)
@@ -176,11 +177,12 @@
                                 straight_source(index));
 -    receive_step(now);
 -    transmit_step(now);
+-    watch_step(now);
 +    compare_links(now);
      axi_monitor(now);
      sequencer_check(now);
      status_check(now);
-@@ -1402,25 +1450,30 @@
+@@ -1434,25 +1482,30 @@
      check_counters();
    endtask
  
@@ -225,7 +227,7 @@
      wait_cycles(WRITE_WINDOW);
      for (int lane = 0; lane < 16; lane++) begin
        int output_index;
-@@ -1444,19 +1497,28 @@
+@@ -1476,19 +1529,28 @@
      worst_group = '{0, 0, 0};
      for (int index = 0; index < 16; index++) begin
        int group;
@@ -263,7 +265,7 @@
      check_counters();
    endtask
  
-@@ -1879,6 +1941,48 @@
+@@ -2211,6 +2273,48 @@
      check_counters();
    endtask
  
@@ -312,14 +314,15 @@
    task automatic test_registers();
      logic [15:0] unmapped [] = '{16'h000C, 16'h00FC, 16'h0180, 16'h01FC, 16'h0208, 16'h020C, 16'h0218,
                                   16'h0300, 16'h0FFC, 16'h2000, 16'h3FFC, 16'h4010, 16'h401C, 16'h403C,
-@@ -2083,17 +2187,37 @@
+@@ -2415,17 +2519,38 @@
    endtask
  
    // RUN
 +  // A run may take several tests in turn, named with commas between them.
 +  function automatic int test_limit(string name);
 +    case (name)
-+      "burst", "inject": return 20000;
++      "inject": return 30000;
++      "burst": return 20000;
 +      "registers": return 16000;
 +      default: return 12000;
 +    endcase
@@ -350,12 +353,13 @@
      core_fall = 0;
      core_rise = 0;
      axi_fall = -100;
-@@ -2142,11 +2266,9 @@
+@@ -2477,12 +2602,9 @@
      reset_views();
      if ($value$plusargs("trace=%d", traced) && traced >= 0 && traced < 16)
        tracker[traced].trace = 1;
 -    case (test_name)
--      "burst", "inject": run_limit = 20000;
+-      "inject": run_limit = 30000;
+-      "burst": run_limit = 20000;
 -      "registers": run_limit = 16000;
 -      default: run_limit = 12000;
 -    endcase
@@ -365,7 +369,7 @@
      if (!tables_loaded) begin
        $display("ERROR the code tables in tests/cases could not be read");
        $display("BENCH FAIL");
-@@ -2167,19 +2289,21 @@
+@@ -2503,19 +2625,21 @@
      core_rise = cycle + 1;
      wait_cycles(CORE_RESET_STAGES + 12);
  
@@ -410,7 +414,7 @@
    localparam int ENTRY_LATENCY = 3;      // start write to the earliest entry in a queue
    localparam int HISTORY = 128;
    localparam int MAX_HYPOTHESES = 600;
-@@ -870,7 +871,8 @@
+@@ -872,7 +873,8 @@
        endcase
      endfunction
  
@@ -420,7 +424,7 @@
      function void step(int step_edge, int choice, const ref bit stream_valid [16],
                         const ref item_t stream_item [16], input LaneEntries entries,
                         input logic [31:0] frames [4]);
-@@ -1062,6 +1064,7 @@
+@@ -1064,6 +1066,7 @@
      longint stream_words;
      longint slots;
      int worst_latency;
@@ -428,7 +432,7 @@
      bit measure_latency;
      bit last_stream;
      item_t last_item;
-@@ -1079,6 +1082,7 @@
+@@ -1081,6 +1084,7 @@
        stream_words = 0;
        slots = 0;
        worst_latency = 0;
@@ -436,7 +440,7 @@
        measure_latency = 0;
        trace = 0;
        last_step = -1;
-@@ -1253,7 +1257,7 @@
+@@ -1255,7 +1259,7 @@
        if (last_stream) begin
          int latency;
          stream_words++;

@@ -119,6 +119,14 @@ module alavus_xbar_tb;
   logic [39:0] driven_data [16];
   int single_word_edge [16];
 
+  // OUTPUT WATCH
+  // Decodes one output whose scoreboard is switched off, for cases beyond the scoreboard's model.
+  int watch_output;                      // -1 when off
+  ReceiveModel watch_decoder;
+  item_t watch_word [$];                 // every dword but ALIGNs, in the order sent
+  int watch_edge [$];
+  int watch_idle_edge;                   // first edge with tx_elec_idle high, -1 before
+
   // COUNTER VIEWS
   // Each register counter or sticky bit is a view of an event count since reset, less the count at
   // its last clear; the clear lands somewhere in the clearing write's window.
@@ -531,6 +539,29 @@ module alavus_xbar_tb;
                           expected.dword, expected.primitive_flag));
   endfunction
 
+  // OUTPUT WATCH
+  function automatic void watch_step(int now);
+    int quad;
+    int lane;
+    item_t item;
+    if (watch_output < 0 || !first_reset_done || now < core_rise + CORE_RESET_STAGES + TX_DELAY)
+      return;
+    quad = watch_output / 4;
+    lane = watch_output % 4;
+    if (tx_elec_idle[quad][lane] === 1'b1 && watch_idle_edge < 0)
+      watch_idle_edge = now;
+    if (tx_valid[quad][lane] !== 1'b1)
+      return;
+    if (!watch_decoder.capture(tx_data[quad][40*lane +: 40], now, frames[quad][0], frames[quad][2], item))
+      return;
+    if (item.code_error)
+      fail($sformatf("output %0d sends symbols that do not decode: %h", watch_output, tx_data[quad][40*lane +: 40]));
+    if (!is_align(item)) begin
+      watch_word.push_back(item);
+      watch_edge.push_back(now);
+    end
+  endfunction
+
   // SOURCES
   function automatic void drive_sources(int now);
     for (int lane = 0; lane < 16; lane++) begin
@@ -803,6 +834,7 @@ module alavus_xbar_tb;
                                straight_source(index));
     receive_step(now);
     transmit_step(now);
+    watch_step(now);
     axi_monitor(now);
     sequencer_check(now);
     status_check(now);
@@ -1544,6 +1576,12 @@ module alavus_xbar_tb;
     wait_cycles(SETTLE);
     check_read(16'h0004);
     check_counters();
+
+    // Cases beyond the scoreboard's model, decoded at a_host lane 0
+    open_run_at_end();
+    abort_in_frame();
+    inserted_frame_held();
+    inserted_frame_split();
   endtask
 
   task automatic run_each_length();
@@ -1588,6 +1626,300 @@ module alavus_xbar_tb;
     wait_sequence(1);
     wait_entries_done(800);
     check_entries_done();
+  endtask
+
+  // CASES DECODED AT A_HOST LANE 0
+  // Each case starts from a core reset, which sets every register to its reset value and clears what a
+  // failing case left in a queue or a sequencer. Output 0 takes a_target lane 0's stream, and its
+  // scoreboard is switched off.
+  task automatic begin_watched_case();
+    core_reset(2, 0);
+    watch_decoder.reset();
+    wait_cycles(CORE_RESET_STAGES + 12);
+    tracker[0].active = 0;
+    watch_word.delete();
+    watch_edge.delete();
+    watch_idle_edge = -1;
+    watch_output = 0;
+  endtask
+
+  function automatic int watch_find(logic [31:0] dword, logic primitive_flag, int from);
+    for (int index = from; index < watch_word.size(); index++)
+      if (watch_word[index].dword == dword && watch_word[index].primitive_flag == primitive_flag)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic string watch_list(int from, int count);
+    string text;
+    text = "";
+    for (int index = from; index < watch_word.size() && index < from + count; index++) begin
+      text = {text, $sformatf(" %h", watch_word[index].dword)};
+      if (watch_word[index].primitive_flag)
+        text = {text, "(K)"};
+    end
+    return text == "" ? " only ALIGNs" : text;
+  endfunction
+
+  // Index of the first such dword sent from the given index on, or -1 once the limit has passed.
+  task automatic wait_watch(logic [31:0] dword, logic primitive_flag, int from, int limit, output int index);
+    int stop;
+    stop = cycle + limit;
+    index = watch_find(dword, primitive_flag, from);
+    while (index < 0 && cycle < stop) begin
+      next_cycle();
+      index = watch_find(dword, primitive_flag, from);
+    end
+  endtask
+
+  task automatic case_write(string name, logic [15:0] address, logic [31:0] data, output bit written);
+    logic [31:0] unused;
+    logic [1:0] response;
+    axi_transfer(1, address, data, 4'hF, unused, response);
+    written = response === 2'b00;
+    if (written)
+      write_answered(address, data, 4'hF);
+    else
+      fail($sformatf("case %s: write of %h to %h answered %b", name, data, address, response));
+  endtask
+
+  task automatic case_read(string name, logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    reg_read(address, data, response);
+    if (response !== 2'b00)
+      fail($sformatf("case %s: read of %h answered %b", name, address, response));
+  endtask
+
+  // A sequence that ends while lane 0 holds an insert without run end and nothing behind it
+  task automatic open_run_at_end();
+    string name;
+    int start_edge;
+    int index;
+    int count;
+    logic [31:0] data;
+    name = "open_run_at_end";
+    begin_watched_case();
+    write_entry(0, 0, 64'h0000_0002_1234_5678);
+    write_entry(0, 1, 64'h0000_2E04_0000_0000);
+    start_sequence(0, 0);
+    start_edge = result_write_accept;
+    wait_watch(32'h1234_5678, 1'b0, 0, 400, index);
+    if (index < 0)
+      fail($sformatf("case %s: a_host lane 0 sent%s in the 400 cycles after the start at edge %0d, not the inserted dword 12345678",
+                     name, watch_list(0, 8), start_edge));
+    else
+      $display("case %s: 12345678 sent %0d cycles after the start", name, watch_edge[index] - start_edge);
+    wait_cycles(200);
+    count = 0;
+    foreach (watch_word[position])
+      if (watch_word[position].dword == 32'h1234_5678 && !watch_word[position].primitive_flag)
+        count++;
+    if (count > 1)
+      fail($sformatf("case %s: the inserted dword 12345678 sent %0d times", name, count));
+    case_read(name, 16'h0204, data);
+    if (data[0] !== 1'b0 || data[15:8] !== 8'd1)
+      fail($sformatf("case %s: SEQ_A_STATUS %h, expected idle after entry 1", name, data));
+    case_read(name, 16'h0004, data);
+    if (data[2] !== 1'b1)
+      fail($sformatf("case %s: STATUS %h, seq_a_done not set", name, data));
+  endtask
+
+  // Fourteen inserts held behind a frame that the stream never ends, then an abort
+  task automatic abort_in_frame();
+    string name;
+    int sof_index;
+    int abort_edge;
+    int start_edge;
+    int count;
+    bit written;
+    logic [31:0] data;
+    logic [63:0] drop;
+    name = "abort_in_frame";
+    begin_watched_case();
+    for (int entry = 0; entry < 13; entry++)
+      write_entry(0, entry, 64'h0000_0002_1111_0000 + 64'(entry));
+    write_entry(0, 13, 64'h0000_1002_1111_000D);
+    write_entry(0, 14, 64'h0000_2FFE_0000_0000);
+
+    // Stream stops inside a frame
+    source[8].pace(3, 10);
+    source[8].mode = 1;
+    for (int position = 0; position < 4; position++)
+      source[8].send(ALIGN_DWORD, 1'b1);
+    source[8].send(SOF_SAS_RESET, 1'b1);
+    for (int position = 0; position < 6; position++)
+      source[8].send(32'h5354_0000 + 32'(position), 1'b0);
+    wait_watch(SOF_SAS_RESET, 1'b1, 0, 300, sof_index);
+    wait_cycles(100);
+    if (sof_index < 0 || watch_word.size() != sof_index + 7)
+      fail($sformatf("case %s: a_host lane 0 sent%s, not the stream's SOF and six dwords", name, watch_list(0, 12)));
+
+    // Sequence held, then aborted
+    start_sequence(0, 0, 256, 6000);
+    wait_cycles(3000);
+    if (status_seq_busy[0] !== 1'b1)
+      fail($sformatf("case %s: the sequence was not held before the abort", name));
+    reg_write(16'h0200, 32'h2);
+    abort_edge = result_write_accept;
+    while (status_seq_busy[0] !== 1'b0 && cycle < abort_edge + 200)
+      next_cycle();
+    if (status_seq_busy[0] !== 1'b0)
+      fail($sformatf("case %s: status_seq_busy[0] still high 200 cycles after the abort was accepted at edge %0d",
+                     name, abort_edge));
+    else
+      $display("case %s: status_seq_busy[0] low %0d cycles after the abort", name, cycle - abort_edge);
+    case_read(name, 16'h0204, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("case %s: SEQ_A_STATUS %h after the abort, busy", name, data));
+    case_read(name, 16'h0004, data);
+    if (data[2] !== 1'b0)
+      fail($sformatf("case %s: STATUS %h after the abort, seq_a_done set", name, data));
+
+    // Memory open again, and a lane drop not held behind the aborted entries
+    drop = make_entry(OP_LANE_DROP, 32'h0, 1'b0, 8'h01, 1'b0, 1'b1, 16'd40);
+    case_write(name, 16'h1000, drop[31:0], written);
+    if (written)
+      case_write(name, 16'h1004, drop[63:32], written);
+    if (written) begin
+      case_read(name, 16'h1000, data);
+      if (data !== drop[31:0])
+        fail($sformatf("case %s: SEQ_A_MEM[0] low word reads %h, written %h", name, data, drop[31:0]));
+      case_read(name, 16'h1004, data);
+      if (data !== drop[63:32])
+        fail($sformatf("case %s: SEQ_A_MEM[0] high word reads %h, written %h", name, data, drop[63:32]));
+    end
+    start_sequence(0, 0);
+    start_edge = result_write_accept;
+    while ((watch_idle_edge < 0 || status_seq_busy[0] !== 1'b0) && cycle < start_edge + 300)
+      next_cycle();
+    if (watch_idle_edge < 0)
+      fail($sformatf("case %s: lane drop started at edge %0d, a_host lane 0 not in electrical idle 300 cycles later",
+                     name, start_edge));
+    else
+      $display("case %s: electrical idle %0d cycles after the lane drop's start", name, watch_idle_edge - start_edge);
+    if (status_seq_busy[0] !== 1'b0)
+      fail($sformatf("case %s: lane drop started at edge %0d, status_seq_busy[0] still high 300 cycles later",
+                     name, start_edge));
+    case_read(name, 16'h0004, data);
+    if (data[2] !== 1'b1)
+      fail($sformatf("case %s: STATUS %h after the lane drop sequence, seq_a_done not set", name, data));
+
+    // The stream's frame ends, after which a run still queued would play
+    wait_cycles(100);
+    source[8].send(EOF_SAS_RESET, 1'b1);
+    wait_cycles(300);
+    if (watch_find(EOF_SAS_RESET, 1'b1, 0) < 0)
+      fail($sformatf("case %s: the stream's EOF was not sent", name));
+    count = 0;
+    foreach (watch_word[position])
+      if (watch_word[position].dword >= 32'h1111_0000 && watch_word[position].dword <= 32'h1111_000D
+          && !watch_word[position].primitive_flag)
+        count++;
+    if (count > 0)
+      fail($sformatf("case %s: a_host lane 0 sent %0d of the aborted sequence's inserted dwords", name, count));
+    source[8].mode = 0;
+  endtask
+
+  // An SOF, fourteen data dwords and an EOF, more than the queue holds, into a lane with only ALIGNs
+  task automatic inserted_frame_held();
+    string name;
+    int start_edge;
+    int index;
+    int first;
+    item_t expected;
+    name = "inserted_frame_held";
+    begin_watched_case();
+    source[8].pace(3, 10);
+    source[8].mode = 1;
+    write_entry(0, 0, 64'h0000_0003_F0F0_18BC);
+    for (int entry = 1; entry <= 14; entry++)
+      write_entry(0, entry, 64'h0000_0002_1000_0000 + 64'(entry - 1));
+    write_entry(0, 15, 64'h0000_3003_9AF0_18BC);
+    write_entry(0, 16, make_entry(OP_INSERT, 32'h5A5A_0016, 1'b0, 8'h01, 1'b1, 1'b1));
+    start_sequence(0, 0);
+    start_edge = result_write_accept;
+    wait_watch(EOF_SAS_RESET, 1'b1, 0, 1500, index);
+    if (index >= 0)
+      $display("case %s: EOF sent %0d cycles after the start", name, watch_edge[index] - start_edge);
+    for (int position = 0; position < 16; position++) begin
+      if (position == 0)
+        expected = make_item(SOF_SAS_RESET, 1'b1);
+      else if (position == 15)
+        expected = make_item(EOF_SAS_RESET, 1'b1);
+      else
+        expected = make_item(32'h1000_0000 + 32'(position - 1), 1'b0);
+      if (position >= watch_word.size() || watch_word[position].dword != expected.dword
+          || watch_word[position].primitive_flag != expected.primitive_flag) begin
+        fail($sformatf("case %s: in the 1500 cycles after the start at edge %0d a_host lane 0 sent%s; word %0d should be %h",
+                       name, start_edge, watch_list(0, 20), position, expected.dword));
+        break;
+      end
+    end
+
+    // A single insert after the frame, between frames
+    first = watch_word.size();
+    start_sequence(0, 16);
+    start_edge = result_write_accept;
+    wait_watch(32'h5A5A_0016, 1'b0, first, 300, index);
+    if (index < 0)
+      fail($sformatf("case %s: a single insert started at edge %0d not sent within 300 cycles", name, start_edge));
+    source[8].mode = 0;
+  endtask
+
+  // A frame in two runs, SOF and then three data dwords with the EOF, into a lane that carries SAS frames.
+  // The inserted frame is SATA, so that its SOF and EOF stand apart from the stream's.
+  task automatic inserted_frame_split();
+    string name;
+    int start_edge;
+    int first;
+    int sof_index;
+    int eof_index;
+    item_t expected;
+    name = "inserted_frame_split";
+    begin_watched_case();
+    write_entry(0, 20, make_entry(OP_INSERT, SOF_SATA_RESET, 1'b1, 8'h01, 1'b1));
+    for (int count = 0; count < 3; count++)
+      write_entry(0, 21 + count, make_entry(OP_INSERT, 32'h3000_0000 + 32'(count), 1'b0, 8'h01));
+    write_entry(0, 24, make_entry(OP_INSERT, EOF_SATA_RESET, 1'b1, 8'h01, 1'b1, 1'b1));
+    source[8].sas_only = 1;
+    source[8].idle_min = 10;
+    source[8].idle_max = 12;
+    source[8].idle_data_percent = 0;
+    source_frames(8, 3, 10);
+    wait_cycles(200);
+
+    // Started as a stream frame ends, so that the SOF plays in the gap and the stream's next frame waits
+    wait_watch(EOF_SAS_RESET, 1'b1, watch_word.size(), 300, eof_index);
+    if (eof_index < 0)
+      fail($sformatf("case %s: no stream frame reached a_host lane 0 before the sequence", name));
+    first = watch_word.size();
+    start_sequence(0, 20);
+    start_edge = result_write_accept;
+    wait_watch(EOF_SATA_RESET, 1'b1, first, 1000, eof_index);
+    sof_index = watch_find(SOF_SATA_RESET, 1'b1, first);
+    if (sof_index >= 0 && eof_index > sof_index)
+      $display("case %s: inserted SOF and EOF sent %0d and %0d cycles after the start", name,
+               watch_edge[sof_index] - start_edge, watch_edge[eof_index] - start_edge);
+    if (sof_index < 0 || eof_index < sof_index) begin
+      fail($sformatf("case %s: in the 1000 cycles after the start at edge %0d a_host lane 0 sent%s, without the inserted SOF and EOF",
+                     name, start_edge, watch_list(first, 40)));
+    end else begin
+      for (int position = 1; position <= 4; position++) begin
+        expected = position == 4 ? make_item(EOF_SATA_RESET, 1'b1) : make_item(32'h3000_0000 + 32'(position - 1), 1'b0);
+        if (watch_word[sof_index + position].dword != expected.dword
+            || watch_word[sof_index + position].primitive_flag != expected.primitive_flag) begin
+          fail($sformatf("case %s: after the inserted SOF a_host lane 0 sent%s; word %0d should be %h",
+                         name, watch_list(sof_index + 1, eof_index - sof_index), position, expected.dword));
+          break;
+        end
+      end
+    end
+    source[8].sas_only = 0;
+    source[8].idle_min = 2;
+    source[8].idle_max = 6;
+    source[8].idle_data_percent = 33;
+    source[8].finish = 1;
+    wait_cycles(100);
   endtask
 
   task automatic test_impair();
@@ -2138,12 +2470,16 @@ module alavus_xbar_tb;
       for (int entry = 0; entry < 256; entry++)
         sequence_known[link][entry] = 0;
     end
+    watch_output = -1;
+    watch_decoder = new();
+    watch_idle_edge = -1;
     reset_configuration();
     reset_views();
     if ($value$plusargs("trace=%d", traced) && traced >= 0 && traced < 16)
       tracker[traced].trace = 1;
     case (test_name)
-      "burst", "inject": run_limit = 20000;
+      "inject": run_limit = 30000;
+      "burst": run_limit = 20000;
       "registers": run_limit = 16000;
       default: run_limit = 12000;
     endcase

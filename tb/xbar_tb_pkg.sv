@@ -165,6 +165,7 @@ package xbar_tb_pkg;
     int idle_min;
     int idle_max;
     bit sata;                      // framing of the frame being sent, chosen per frame
+    bit sas_only;                  // every frame in SAS framing
     int idle_data_percent;         // scrambled idle dwords between frames, the rest ALIGNs
     int control_percent;           // primitives on other K characters between frames
     int pause_between_frames;      // rx_valid low cycles after each EOF
@@ -192,6 +193,7 @@ package xbar_tb_pkg;
       idle_min = 2;
       idle_max = 6;
       sata = 0;
+      sas_only = 0;
       idle_data_percent = 33;
       control_percent = 0;
       pause_between_frames = 0;
@@ -266,7 +268,7 @@ package xbar_tb_pkg;
             send(ALIGN_DWORD, 1'b1);
           return;
         end
-        sata = $urandom_range(0, 1);
+        sata = sas_only ? 0 : $urandom_range(0, 1);
         send(sata ? SOF_SATA_RESET : SOF_SAS_RESET, 1'b1);
         frame_left = $urandom_range(frame_min, frame_max);
         return;
