@@ -32,7 +32,7 @@
    // COUNTER VIEWS
    // Each register counter or sticky bit is a view of an event count since reset, less the count at
    // its last clear; the clear lands somewhere in the clearing write's window.
-@@ -371,15 +378,18 @@
+@@ -372,15 +379,18 @@
    endfunction
  
    // RECEIVE SIDE
@@ -53,7 +53,7 @@
          stream_valid[lane][slot] = 1;
          stream_item[lane][slot] = item;
          if (item.code_error)
-@@ -473,35 +483,42 @@
+@@ -474,35 +484,42 @@
    endfunction
  
    // TRANSMIT SIDE
@@ -102,7 +102,7 @@
          if (seen_valid !== 1'b0 || seen_data !== '0 || $isunknown(seen_idle))
            fail_stop($sformatf("output %0d leaving core reset (pin low from edge %0d to %0d): valid %b idle %b data %h",
                                index, core_fall, core_rise, seen_valid, seen_idle, seen_data));
-@@ -509,8 +526,12 @@
+@@ -510,8 +527,12 @@
        end
        if (tracker[index].active) begin
          string message;
@@ -117,7 +117,7 @@
          if (message != "")
            fail_stop(message);
          else begin
-@@ -567,7 +588,13 @@
+@@ -568,7 +589,13 @@
      for (int lane = 0; lane < 16; lane++) begin
        logic [39:0] word;
        bit valid;
@@ -132,7 +132,7 @@
          valid = single_word_edge[lane] == now + 1;
          if (valid) begin
            word = encode_dword(ALIGN_DWORD, 1'b1, source[lane].rd);
-@@ -583,6 +610,24 @@
+@@ -584,6 +611,24 @@
        rx_valid[lane / 4][lane % 4] = valid;
        rx_data[lane / 4][40*(lane % 4) +: 40] = valid ? word : 40'h0;
      end
@@ -265,8 +265,8 @@
      check_counters();
    endtask
  
-@@ -2211,6 +2273,48 @@
-     check_counters();
+@@ -2291,6 +2353,48 @@
+         end
    endtask
  
 +  // Link B's lanes receive exactly the symbols of link A's, so that b_target's receive stage is the only
@@ -314,7 +314,7 @@
    task automatic test_registers();
      logic [15:0] unmapped [] = '{16'h000C, 16'h00FC, 16'h0180, 16'h01FC, 16'h0208, 16'h020C, 16'h0218,
                                   16'h0300, 16'h0FFC, 16'h2000, 16'h3FFC, 16'h4010, 16'h401C, 16'h403C,
-@@ -2415,17 +2519,38 @@
+@@ -2495,17 +2599,38 @@
    endtask
  
    // RUN
@@ -353,7 +353,7 @@
      core_fall = 0;
      core_rise = 0;
      axi_fall = -100;
-@@ -2477,12 +2602,9 @@
+@@ -2558,12 +2683,9 @@
      reset_views();
      if ($value$plusargs("trace=%d", traced) && traced >= 0 && traced < 16)
        tracker[traced].trace = 1;
@@ -369,7 +369,7 @@
      if (!tables_loaded) begin
        $display("ERROR the code tables in tests/cases could not be read");
        $display("BENCH FAIL");
-@@ -2503,19 +2625,21 @@
+@@ -2584,19 +2706,21 @@
      core_rise = cycle + 1;
      wait_cycles(CORE_RESET_STAGES + 12);
  

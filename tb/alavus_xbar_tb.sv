@@ -221,6 +221,7 @@ module alavus_xbar_tb;
   int result_done_edge;
   bit result_read_first;
   bit result_lost;
+  bit reset_ready;                       // rready and bready in slave reset
 
   // DEFERRED READ CHECKS
   typedef struct {
@@ -743,13 +744,12 @@ module alavus_xbar_tb;
         master_state = 0;
         master_done_count++;
       end
-      if (next_edge >= axi_fall + 6) begin
-        outstanding_reads = 0;
-        outstanding_writes = 0;
-      end
+      // A slave reset of any length discards the response that it finds.
+      outstanding_reads = 0;
+      outstanding_writes = 0;
       master_drive_idle();
-      s_axi_rready = 1'b0;
-      s_axi_bready = 1'b0;
+      s_axi_rready = reset_ready;
+      s_axi_bready = reset_ready;
       return;
     end
     if (master_state == 0) begin
@@ -2209,6 +2209,86 @@ module alavus_xbar_tb;
     check_read(lane_address(3, 1));
     wait_cycles(200);
     check_counters();
+    slave_reset_valids();
+  endtask
+
+  // A response waiting for its ready when the slave reset pin falls, just after a clk_axi edge, for one to
+  // three clk_axi cycles. The master holds ready high in reset, then low.
+  task automatic slave_reset_valids();
+    string name;
+    name = "slave_reset_valids";
+    for (int level = 1; level >= 0; level--)
+      for (int length = 1; length <= 3; length++)
+        for (int kind = 0; kind < 2; kind++) begin
+          request_t request;
+          string seen;
+          logic [4:0] value;
+          logic [31:0] data;
+          logic [1:0] response;
+          int limit;
+          int first_edge;
+          value = 5'(3 * length + 7 * kind + 11 * level);
+          request.write = kind == 0;
+          request.both = 0;
+          request.address = kind == 0 ? 16'h0008 : 16'h0000;
+          request.write_address = request.address;
+          request.data = {27'h0, value};
+          request.strobe = 4'hF;
+          request.ready_delay = 40;
+          request.issue_edge = 0;
+          master_queue.push_back(request);
+          limit = cycle + 100;
+          next_cycle();
+          while (!(master_state != 0 && (kind == 0 ? master_write_accepted : master_read_accepted)
+                   && (kind == 0 ? s_axi_bvalid : s_axi_rvalid) === 1'b1) && cycle < limit)
+            next_cycle();
+          if ((kind == 0 ? s_axi_bvalid : s_axi_rvalid) !== 1'b1)
+            fail($sformatf("case %s: no response waiting before the reset, bvalid %b rvalid %b", name, s_axi_bvalid,
+                           s_axi_rvalid));
+
+          // Pin low from edge 0, high again at edge length
+          while (!axi_edge(cycle))
+            next_cycle();
+          reset_ready = level;
+          rst_axi_n = 1'b0;
+          axi_fall = cycle + 2;
+          axi_rise = axi_fall + 1000000;
+          first_edge = axi_fall;
+          seen = "";
+          for (int step = 1; step <= 2 * length + 1; step++) begin
+            next_cycle();
+            if (step == 2 * length) begin
+              rst_axi_n = 1'b1;
+              axi_rise = cycle + 2;
+            end
+            if (axi_edge(cycle + 1)) begin
+              if (s_axi_bvalid !== 1'b0)
+                seen = {seen, $sformatf(" bvalid %b at edge %0d", s_axi_bvalid, (cycle + 1 - first_edge) / 2)};
+              if (s_axi_rvalid !== 1'b0)
+                seen = {seen, $sformatf(" rvalid %b at edge %0d", s_axi_rvalid, (cycle + 1 - first_edge) / 2)};
+            end
+          end
+          if (seen != "")
+            fail($sformatf("case %s: %s waiting, rst_axi_n low at clk_axi edges 0 to %0d and high at edge %0d, ready %0d in reset:%s",
+                           name, kind == 0 ? "bvalid" : "rvalid", length - 1, length, level, seen));
+          reset_ready = 0;
+
+          // The write took effect, and the slave answers new transfers
+          wait_cycles(20);
+          reg_read(16'h0000, data, response);
+          if (response !== 2'b00 || data !== ID_VALUE)
+            fail($sformatf("case %s: read of ID after the reset: %h, response %b", name, data, response));
+          if (kind == 0) begin
+            reg_read(16'h0008, data, response);
+            if (response !== 2'b00 || data !== {27'h0, value})
+              fail($sformatf("case %s: IRQ_ENABLE %h after the reset, response %b, written %h", name, data, response,
+                             value));
+          end
+          reg_write(16'h0008, 32'h0);
+          reg_read(16'h0008, data, response);
+          if (response !== 2'b00 || data !== 32'h0)
+            fail($sformatf("case %s: IRQ_ENABLE %h after a write of 0, response %b", name, data, response));
+        end
   endtask
 
   task automatic test_registers();
@@ -2473,6 +2553,7 @@ module alavus_xbar_tb;
     watch_output = -1;
     watch_decoder = new();
     watch_idle_edge = -1;
+    reset_ready = 0;
     reset_configuration();
     reset_views();
     if ($value$plusargs("trace=%d", traced) && traced >= 0 && traced < 16)
