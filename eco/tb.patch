@@ -265,7 +265,7 @@
      check_counters();
    endtask
  
-@@ -2291,6 +2353,48 @@
+@@ -2367,6 +2429,48 @@
          end
    endtask
  
@@ -314,7 +314,7 @@
    task automatic test_registers();
      logic [15:0] unmapped [] = '{16'h000C, 16'h00FC, 16'h0180, 16'h01FC, 16'h0208, 16'h020C, 16'h0218,
                                   16'h0300, 16'h0FFC, 16'h2000, 16'h3FFC, 16'h4010, 16'h401C, 16'h403C,
-@@ -2495,17 +2599,38 @@
+@@ -2571,17 +2675,38 @@
    endtask
  
    // RUN
@@ -353,7 +353,7 @@
      core_fall = 0;
      core_rise = 0;
      axi_fall = -100;
-@@ -2558,12 +2683,9 @@
+@@ -2634,12 +2759,9 @@
      reset_views();
      if ($value$plusargs("trace=%d", traced) && traced >= 0 && traced < 16)
        tracker[traced].trace = 1;
@@ -369,7 +369,7 @@
      if (!tables_loaded) begin
        $display("ERROR the code tables in tests/cases could not be read");
        $display("BENCH FAIL");
-@@ -2584,19 +2706,21 @@
+@@ -2660,19 +2782,21 @@
      core_rise = cycle + 1;
      wait_cycles(CORE_RESET_STAGES + 12);
  

@@ -2163,6 +2163,82 @@ module alavus_xbar_tb;
     check_read(16'h0200);
     check_read(16'h0210);
     check_counters();
+    reset_write_sweep();
+  endtask
+
+  // The high word of a sequence memory entry, accepted from three core edges before edge 0 of a core reset
+  // to two after it. Its answer must agree with its effect on the entry, which the reset does not clear.
+  task automatic reset_write_sweep();
+    localparam logic [63:0] KNOWN = 64'h0000_2468_1357_9BDF;
+    string name;
+    string outcome;
+    int latency;
+    int accepted;
+    name = "reset_write_sweep";
+    for (int offset = -3; offset <= 2; offset++) begin
+      request_t request;
+      int issue;
+      int done;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [1:0] response;
+      write_entry(1, 100, KNOWN);
+      issue = cycle + 20;
+      while (!axi_edge(issue))
+        issue++;
+      reg_write(16'h1B20, 32'hAAAA_0005, 4'hF, 0, issue);
+      latency = result_write_accept - issue;
+
+      // High word, issued so that edge 0 of the reset falls offset edges before its acceptance
+      issue = cycle + 20;
+      while (!axi_edge(issue))
+        issue++;
+      request.write = 1;
+      request.both = 0;
+      request.address = 16'h1B24;
+      request.write_address = 16'h1B24;
+      request.data = 32'hBBBB_0005;
+      request.strobe = 4'hF;
+      request.ready_delay = 0;
+      request.issue_edge = issue;
+      done = master_done_count;
+      master_queue.push_back(request);
+      while (cycle + 1 < issue + latency - offset)
+        next_cycle();
+      rst_core_n = 1'b0;
+      core_fall = cycle + 1;
+      core_rise = core_fall + 1000000;
+      wait_cycles(3);
+      rst_core_n = 1'b1;
+      core_rise = cycle + 1;
+      while (master_done_count == done)
+        next_cycle();
+      accepted = result_write_accept - core_fall;
+      response = result_write_response;
+      wait_cycles(CORE_RESET_STAGES + 20);
+      case_read(name, 16'h1B20, low);
+      case_read(name, 16'h1B24, high);
+      outcome = response === 2'b00 ? "OKAY" : (response === 2'b10 ? "SLVERR" : $sformatf("%b", response));
+      $display("case %s: high word for edge %0d accepted at core edge %0d of the reset, %s, SEQ_B_MEM[100] %h_%h",
+               name, offset, accepted, outcome, high, low);
+
+      // SLVERR leaves the entry, OKAY writes it; a write taken after the reset finds the staging register
+      // either kept or at its reset value.
+      if (accepted >= 0 && accepted < core_rise - core_fall + CORE_RESET_STAGES && response !== 2'b10)
+        fail($sformatf("case %s: write accepted at core edge %0d of the reset answered %s", name, accepted, outcome));
+      if (response === 2'b10 && {high, low} !== KNOWN)
+        fail($sformatf("case %s: write accepted at core edge %0d answered SLVERR, but SEQ_B_MEM[100] reads %h_%h, not %h",
+                       name, accepted, high, low, KNOWN));
+      if (response === 2'b00 && accepted < 0 && {high, low} !== 64'hBBBB_0005_AAAA_0005)
+        fail($sformatf("case %s: write accepted at core edge %0d answered OKAY, but SEQ_B_MEM[100] reads %h_%h",
+                       name, accepted, high, low));
+      if (response === 2'b00 && accepted >= 0 && (high !== 32'hBBBB_0005 || (low !== 32'hAAAA_0005 && low !== 32'h0)))
+        fail($sformatf("case %s: write accepted at core edge %0d, after the reset, answered OKAY, but SEQ_B_MEM[100] reads %h_%h",
+                       name, accepted, high, low));
+      if (response !== 2'b00 && response !== 2'b10)
+        fail($sformatf("case %s: write accepted at core edge %0d answered %s", name, accepted, outcome));
+    end
+    write_entry(1, 100, KNOWN);
   endtask
 
   task automatic test_axi_reset();
