@@ -9,6 +9,7 @@ module alavus_xbar_tb;
   // SETTINGS
   localparam int SETTLE = 14;            // core edges for a status change to reach the ports
   localparam int WRITE_WINDOW = 30;      // core edges from a write's acceptance to its effect
+  localparam int CANCEL_WINDOW = 40;     // core edges from an abort's acceptance until its cancel is sent
   localparam int MAX_ERRORS = 20;
   localparam logic [31:0] ID_VALUE = 32'h414C_5801;
   localparam logic [31:0] HARD_RESET = 32'h5A3C_18BC;
@@ -1073,10 +1074,13 @@ module alavus_xbar_tb;
   function automatic void sequencer_control(int link, logic [31:0] value, int edge_index);
     bit busy;
     busy = busy_model[link] || status_seq_busy[link] === 1'b1;
+    // An abort also cancels the link's queues when idle, and busy stays high until every lane has the cancel.
     if (value[1]) begin
       if (busy_model[link]) begin
         busy_aborted[link] = 1;
         status_unknown[2 + link] = 1;
+      end else begin
+        busy_fell[link] = edge_index + CANCEL_WINDOW;
       end
       start_entry[link] = value[15:8];
       return;
@@ -2289,7 +2293,9 @@ module alavus_xbar_tb;
   endtask
 
   // A response waiting for its ready when the slave reset pin falls, just after a clk_axi edge, for one to
-  // three clk_axi cycles. The master holds ready high in reset, then low.
+  // three clk_axi cycles. The master holds ready high in reset, then low. The valids are registered, so
+  // they must be low from just after edge 0, the first edge that samples the pin low, through the first
+  // edge that samples it high.
   task automatic slave_reset_valids();
     string name;
     name = "slave_reset_valids";
@@ -2337,7 +2343,7 @@ module alavus_xbar_tb;
               rst_axi_n = 1'b1;
               axi_rise = cycle + 2;
             end
-            if (axi_edge(cycle + 1)) begin
+            if (axi_edge(cycle + 1) && cycle + 1 > first_edge) begin
               if (s_axi_bvalid !== 1'b0)
                 seen = {seen, $sformatf(" bvalid %b at edge %0d", s_axi_bvalid, (cycle + 1 - first_edge) / 2)};
               if (s_axi_rvalid !== 1'b0)
