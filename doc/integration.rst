@@ -80,16 +80,17 @@ high. The logic leaves reset at edge 4, and the ready outputs stay low at every
 ``clk_axi`` edge up to and including edge 4, whatever the phase of
 ``clk_axi``. While the core is in reset the transmit lanes are in electrical
 idle, the slave accepts no transfer, and a transfer that it accepted before is
-answered with SLVERR. The configuration registers return to their reset
-values. The sequence memories keep their entries, and the staging registers
-clear to 0. The first transfer after a core reset can be accepted from edge 8
-of the release when edge 4 is a ``clk_axi`` edge, and from edge 9 when it is
-not.
+answered with SLVERR unless its target had already acted when the pin was
+sampled low. The configuration registers return to their reset values. The
+sequence memories keep their entries, and the staging registers clear to 0.
+The first transfer after a core reset can be accepted from edge 8 of the
+release when edge 4 is a ``clk_axi`` edge, and from edge 9 when it is not.
 
 ``rst_axi_n`` resets the AXI4-Lite slave alone. It is registered twice in
 ``clk_axi``, and the slave is in reset from the second ``clk_axi`` edge after
-the pin is sampled low. In reset the slave accepts nothing and holds ``bvalid``
-and ``rvalid`` low, while the core domain goes on with its configuration and
+the pin is sampled low. ``bvalid`` and ``rvalid`` are low from the first edge
+that samples the pin low through the first edge that samples it high. In reset the
+slave accepts nothing, while the core domain goes on with its configuration and
 traffic. A register transfer that was in flight completes in the core domain (a
 write takes effect), and its response is discarded. After release the ready
 outputs stay low until that response has returned.

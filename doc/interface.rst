@@ -165,7 +165,9 @@ clears it. A drop and a clearing write in the same cycle leave it at 1.
 
 SEQ_x_CTRL: bit 0 ``start`` (write 1; reads 0), bit 1 ``abort`` (write 1;
 reads 0), bits 15:8 the start entry (reset 0). ``start`` while busy is ignored.
-``start`` and ``abort`` together: abort wins and the sequencer stays idle.
+``start`` and ``abort`` together: abort wins. An abort cancels the link's
+queued entries, also when the sequencer is idle, and ``busy`` is set until
+every lane of the link has taken the cancel.
 
 Writes to the read-only registers (ID, SEQ_x_STATUS, the counters apart from
 their clear) answer OKAY and change nothing. SEQ_x_STATUS: bit 0 ``busy``, bits 15:8 the entry being sent, or the last one
@@ -235,4 +237,5 @@ Collisions
 - Two sequencers never share a lane. Within a lane, a stream word always wins
   over a sequence entry.
 - A transfer accepted while the core domain enters reset is answered with
-  SLVERR and has no effect.
+  SLVERR and has no effect. A transfer whose target had already acted at
+  the first edge that samples ``rst_core_n`` low keeps its answer.

@@ -210,12 +210,30 @@ clears ``busy`` and sets its ``done`` status bit.
 
 The sequencer sends each entry to every lane in its mask, in free cycles as
 the arbiters allow, and reads the next entry only when every lane in the mask
-has taken the current one. An entry with an empty mask is skipped. ``abort``
-stops the sequencer after the current entry, which is still sent, and sets
-``done`` only if that entry has ``last``. Entries already in an injection queue
-are not recalled. An entry with an empty mask and ``last`` set ends the
-sequence as a sent last entry does: ``done`` is set, and SEQ_x_STATUS shows
-that entry. A lane takes at most one entry every other cycle.
+has taken the current one. An entry with an empty mask is skipped. An entry
+with an empty mask and ``last`` set ends the sequence as a sent last entry
+does: ``done`` is set, and SEQ_x_STATUS shows that entry. A lane takes at most
+one entry every other cycle.
+
+A sequence leaves no insert run open. The sequencer sets ``run end`` on its
+last entry whatever the entry says. When the sequence ends, it also sends a
+no-operation entry to every other lane of the link whose last entry from this
+sequence was an insert without ``run end``, which closes that run. Only then
+does it clear ``busy`` and set ``done``.
+
+``abort`` acts in any state, also when the sequencer is idle:
+
+- The sequencer withdraws the current entry from the lanes that have not taken
+  it and sends a cancel to all eight lanes of its link. A lane takes the cancel
+  in its next free cycle, whether or not its queue has room.
+- The lane discards every entry that is in its injection queue when the cancel
+  arrives, without acting on it. These are insert runs that have not started
+  and substitute, drop or duplicate entries that have not acted.
+- An insert run that is playing, the repeat of a duplicate whose target has
+  been sent, and a burst, lane drop or wait that is running finish as usual.
+- ``busy`` clears once every lane of the link has taken the cancel, within a
+  few tens of cycles at the PHY's rates. An aborted sequence does not set
+  ``done``.
 
 Entry format
 ~~~~~~~~~~~~
@@ -247,7 +265,8 @@ Insert
   ``INJECT_DEPTH`` entries are queued. A run is played whole:
   it starts only when it is complete in the queue, between frames (after an EOF
   has been sent or before the first SOF), and when the FIFO's fill plus the
-  run's length plus one is at most ``ELASTIC_DEPTH``. While a run plays, its
+  run's length plus one is at most ``ELASTIC_DEPTH``. Inside a frame that a run
+  opened, the frame and room conditions do not apply (see below). While a run plays, its
   words take consecutive slots and the stream waits in the FIFO, so no stream
   word is interleaved and no frame is cut. The room check is made here, on the
   exact fill, because only the partition knows when the frame gap comes.
@@ -307,14 +326,24 @@ burst discards an EOF, insert runs wait for the next EOF that is sent. Whether
 a queued word is an SOF or EOF is decided as it enters the FIFO, so a write to
 a frame register does not reclassify words already queued.
 
-The sequencer sets run end on its last entry whatever the entry says, so a
-sequence never leaves an open run behind. An aborted sequence can, and that
-run plays when a later sequence closes it.
-
 A run longer than ``INJECT_DEPTH`` is played in parts of ``INJECT_DEPTH``,
-each whole. A burst, lane drop or wait entry never depends on the FIFO's room,
-so a sequence on a lane that carries traffic at the PHY's rates always
-completes.
+each whole. When a run sends an SOF, the lane reads no stream word until an EOF
+has been sent. Its slots then send the next run as soon as that run is
+complete, with no frame or room condition, and inserted ALIGNs until it is.
+The stream waits in the FIFO meanwhile, so a frame that is longer than
+``INJECT_DEPTH`` entries, or that software splits over several runs, goes out
+whole with only ALIGNs between its parts. ALIGNs of the stream are still
+deleted at the high mark, but other words that find the FIFO full are dropped
+and counted in OVERFLOW. A cancel ends the wait, and the stream resumes inside
+the frame.
+
+A burst, lane drop or wait entry always finishes. Any other entry can wait at
+the head of its queue for as long as its condition is not met: an insert run
+for a frame gap or for room, a substitute, drop or duplicate for its target.
+This happens on a stream that stops inside a frame, on a stream without SOF
+for an SOF-anchored entry, and on a disabled output for a relative one. The
+queue then fills, the lane takes no further entry, and the sequencer stays
+busy until ``abort``.
 
 Clocks, resets and modes
 ------------------------
@@ -359,14 +388,17 @@ every ``clk_axi`` edge up to and including edge 4. So the slave never accepts a
 transfer at an edge where the logic behind it is entering, in or just leaving
 reset, whatever the phase of ``clk_axi``. While the core is in reset every
 transmit lane is in electrical idle with ``tx_valid`` low, the slave accepts no
-transfer, and a transfer that it accepted before is answered with SLVERR. The
+transfer, and a transfer that it accepted before is answered with SLVERR unless
+its target had already acted when the pin was sampled low. The
 register bus and every configuration register return to their reset values.
 The sequence memories keep their entries, and the staging registers clear
 to 0.
 
 ``rst_axi_n`` is registered twice in ``clk_axi``, so the slave is reset from the
-second ``clk_axi`` edge after the pin is sampled low. While it is in reset it
-accepts nothing and holds ``bvalid`` and ``rvalid`` low. The core domain goes on
+second ``clk_axi`` edge after the pin is sampled low. ``bvalid`` and ``rvalid``
+are low from the first edge that samples the pin low, through the reset, and at
+the first edge that samples it high, as AMBA AXI (A3.1.2) requires. While it is
+in reset the slave accepts nothing. The core domain goes on
 with its configuration and traffic unchanged. A register transfer that was on
 the register bus when the slave was reset completes in the core domain (a write
 takes effect) but its response is discarded. After the slave leaves reset, its

@@ -202,6 +202,7 @@ class TransmitLane:
         self.fifo = deque()
         self.queue = deque()
         self.in_frame = False
+        self.inserted_frame = False
         self.armed = None
         self.wait = 0
         self.playing = deque()
@@ -261,9 +262,10 @@ class TransmitLane:
             count = head.argument & 0xFFF
             self.armed = {"entry": head, "anchored": anchored, "count": max(count, 1) if anchored else count,
                           "seen_sof": False, "seen": 0}
-        elif slot and not self.in_frame:
+        elif slot and (self.inserted_frame or not self.in_frame):
+            # Inside a frame that a run opened, the next run needs no frame gap and no room.
             run = self._run()
-            if run is not None and len(self.fifo) + len(run) + 1 <= self.depth:
+            if run is not None and (self.inserted_frame or len(self.fifo) + len(run) + 1 <= self.depth):
                 for _ in run:
                     self.queue.popleft()
                 self.playing.extend(entry.word() for entry in run)
@@ -356,6 +358,11 @@ class TransmitLane:
                 self.queue.popleft()
             elif self.playing:
                 sent = self.playing.popleft()
+                if self._is_sof(sent):
+                    self.inserted_frame = True
+            elif self.inserted_frame:
+                self.align_inserted += 1
+                sent = ALIGN_WORD
             else:
                 sent, fell = self._read(arrival)
         if sent is not None:
@@ -364,6 +371,7 @@ class TransmitLane:
                 self.in_frame = True
             elif self._is_eof(sent):
                 self.in_frame = False
+                self.inserted_frame = False
         if arrival is not None and not fell:
             if stopped:
                 self.discarded += 1
@@ -372,6 +380,16 @@ class TransmitLane:
             else:
                 self.fifo.append(arrival)
         return sent, idle
+
+    def cancel(self):
+        """Discards the queued entries that have not started and ends the stream's wait."""
+        running = self.repeat is not None or self.wait
+        head = self.queue[0] if running and self.queue else None
+        self.queue.clear()
+        if head is not None:
+            self.queue.append(head)
+        self.armed = None
+        self.inserted_frame = False
 
     def set_lane_drop(self, value):
         if value and not self.lane_drop:

@@ -208,6 +208,36 @@ def test_insert_run_ends_before_other_entry():
     assert sent == [entry.word() for entry in run] + [ALIGN_WORD] * 2
 
 
+def test_inserted_frame_longer_than_queue():
+    lane = TransmitLane(DEPTH)
+    inserted = [Entry(SOF_SAS, True, 1, OP_INSERT)]
+    inserted += [Entry(0x10000000 + index, False, 1, OP_INSERT) for index in range(14)]
+    inserted.append(Entry(EOF_SAS, True, 1, OP_INSERT, run_end=True))
+    sent = []
+    for index in range(80):
+        entry = inserted[index // 2] if index % 2 == 0 and index // 2 < len(inserted) else None
+        word = stream_word(0x5000 + index) if index % 5 == 0 else None
+        sent.append(lane.step(word, entry, slot=index % 3 == 0)[0])
+    start = sent.index(inserted[0].word())
+    frame_words = [word for word in sent[start:] if word is not None and word != ALIGN_WORD]
+    assert frame_words[:len(inserted)] == [entry.word() for entry in inserted]
+    assert not lane.in_frame and not lane.inserted_frame
+
+
+def test_cancel_discards_queued_entries():
+    lane = TransmitLane(DEPTH)
+    for word in frame(range(1, 7))[:4]:
+        lane.step(word, slot=True)
+    run = [Entry(0x11110000 + index, False, 1, OP_INSERT, run_end=index == 2) for index in range(3)]
+    for entry in run:
+        lane.step(None, entry, slot=True)
+    assert lane.in_frame and len(lane.queue) == 3
+    lane.cancel()
+    assert not lane.queue
+    lane.step(None, Entry(0x4E4F5000, False, 1, OP_LANE_DROP, argument=5))
+    assert lane.step(None, slot=True)[1]
+
+
 def test_substitute_anchored():
     lane = TransmitLane(DEPTH)
     entry = Entry(0xDEADBEEF, False, 1, OP_SUBSTITUTE, argument=0x8000 | 4)

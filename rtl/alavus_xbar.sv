@@ -88,6 +88,7 @@ module alavus_xbar
   // SEQUENCERS, LINK A IN BIT 0
   logic [2*WORD_BITS-1:0]       entry_word;
   logic [2*CMD_BITS-1:0]        entry_command;
+  logic [1:0]                   entry_cancel;
   logic [2*LINK_LANES-1:0]      link_offered;
   logic [2*LINK_LANES-1:0]      link_taken;
   logic [1:0]                   sequence_start;
@@ -285,6 +286,7 @@ module alavus_xbar
       .stream_word(selected_word),
       .stream_valid(selected_valid),
       .entry_word(entry_word[LINK*WORD_BITS +: WORD_BITS]),
+      .entry_cancel(entry_cancel[LINK]),
       .entry_offered(entry_offered[o]),
       .fill(fill[o*FILL_BITS +: FILL_BITS]),
       .inject_fill(inject_fill[o*FILL_BITS +: FILL_BITS]),
@@ -324,6 +326,7 @@ module alavus_xbar
     .busy(sequence_busy[0]),
     .entry_index(sequence_entry[7:0]),
     .done(sequence_done[0]),
+    .memory_enable(core_released),
     .memory_valid(sequence_valid[0]),
     .memory_write(bus_write),
     .memory_high(bus_address[0]),
@@ -336,6 +339,7 @@ module alavus_xbar
     .rejected(sequence_rejected[0]),
     .entry_word(entry_word[0*WORD_BITS +: WORD_BITS]),
     .entry_command(entry_command[0*CMD_BITS +: CMD_BITS]),
+    .entry_cancel(entry_cancel[0]),
     .entry_offered(link_offered[0*LINK_LANES +: LINK_LANES]),
     .entry_taken(link_taken[0*LINK_LANES +: LINK_LANES])
   );
@@ -350,6 +354,7 @@ module alavus_xbar
     .busy(sequence_busy[1]),
     .entry_index(sequence_entry[15:8]),
     .done(sequence_done[1]),
+    .memory_enable(core_released),
     .memory_valid(sequence_valid[1]),
     .memory_write(bus_write),
     .memory_high(bus_address[0]),
@@ -362,6 +367,7 @@ module alavus_xbar
     .rejected(sequence_rejected[1]),
     .entry_word(entry_word[1*WORD_BITS +: WORD_BITS]),
     .entry_command(entry_command[1*CMD_BITS +: CMD_BITS]),
+    .entry_cancel(entry_cancel[1]),
     .entry_offered(link_offered[1*LINK_LANES +: LINK_LANES]),
     .entry_taken(link_taken[1*LINK_LANES +: LINK_LANES])
   );

@@ -110,29 +110,46 @@ module axi_lite_slave (
   end
 
   // RESPONSE
+  // The valids clear from the pin and the first stage as well, so that they are low at every edge of a
+  // slave reset (AXI A3.1.2). A transfer in flight still completes in the core, and its response is dropped.
+  logic response_reset;
+  logic write_answer;
+  logic read_answer;
+
+  assign response_reset = ~reset_pin_n | ~reset_first_n | ~reset_n;
+  assign write_answer = request_valid & bus_response_valid & request_write;
+  assign read_answer = request_valid & bus_response_valid & ~request_write;
+
   always_ff @(posedge clk_axi) begin
-    if (!reset_n) begin
+    if (response_reset) begin
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= RESP_OKAY;
-    end else if (request_valid && bus_response_valid && request_write) begin
+    end else if (write_answer) begin
       s_axi_bvalid <= 1'b1;
-      s_axi_bresp <= bus_response_error ? RESP_SLVERR : RESP_OKAY;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_axi) begin
-    if (!reset_n) begin
+    if (response_reset) begin
       s_axi_rvalid <= 1'b0;
-      s_axi_rdata <= '0;
-      s_axi_rresp <= RESP_OKAY;
-    end else if (request_valid && bus_response_valid && !request_write) begin
+    end else if (read_answer) begin
       s_axi_rvalid <= 1'b1;
-      s_axi_rdata <= bus_response_rdata;
-      s_axi_rresp <= bus_response_error ? RESP_SLVERR : RESP_OKAY;
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (!reset_n) begin
+      s_axi_bresp <= RESP_OKAY;
+      s_axi_rdata <= '0;
+      s_axi_rresp <= RESP_OKAY;
+    end else if (write_answer) begin
+      s_axi_bresp <= bus_response_error ? RESP_SLVERR : RESP_OKAY;
+    end else if (read_answer) begin
+      s_axi_rdata <= bus_response_rdata;
+      s_axi_rresp <= bus_response_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
 

@@ -7,10 +7,12 @@ module inject_queue
   input  logic                 scan_en,
   input  logic                 write,
   input  logic [54:0]          write_entry,   // end of frame, start of frame, argument, opcode, run end, primitive, dword
+  input  logic                 cancel,
   input  logic                 pop,
   output logic [50:0]          head,         // end of frame, start of frame, argument, primitive, dword
   output logic                 head_valid,
-  output logic [2:0]           head_opcode,
+  output logic [2:0]           head_opcode,   // no operation for a cancelled entry
+  output logic                 head_cancelled,
   output logic                 run_ready,
   output logic [3:0]           run_length,
   output logic [FILL_BITS-1:0] run_limit,
@@ -71,16 +73,36 @@ module inject_queue
     end
   end
 
+  // CANCELLED ENTRIES
+  // A cancel marks every stored entry, and the head then shows no operation, so the read side removes
+  // the entries one a cycle without acting. Slots that are empty are marked too and cleared as written.
+  logic [DEPTH-1:0] cancelled;
+  logic             cancelled_next;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cancelled <= '0;
+    end else if (cancel) begin
+      cancelled <= '1;
+    end else if (write) begin
+      cancelled <= cancelled & ~write_slot;
+    end
+  end
+
+  assign cancelled_next = cancel | (~last_entry & (pop ? |(cancelled & read_next) : |(cancelled & read_slot)));
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
       head_opcode <= '0;
+      head_cancelled <= 1'b0;
     end else begin
       head_valid <= ~last_entry | write;
+      head_cancelled <= cancelled_next;
       if (last_entry) begin
-        head_opcode <= write_entry[OPCODE_LSB +: 3];
+        head_opcode <= cancelled_next ? OP_NOP : write_entry[OPCODE_LSB +: 3];
       end else begin
-        head_opcode <= pop ? opcode_next : opcode_here;
+        head_opcode <= cancelled_next ? OP_NOP : (pop ? opcode_next : opcode_here);
       end
     end
   end

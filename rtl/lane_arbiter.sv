@@ -7,6 +7,7 @@ module lane_arbiter
   input  logic [WORD_BITS-1:0] stream_word,
   input  logic                 stream_valid,
   input  logic [WORD_BITS-1:0] entry_word,
+  input  logic                 entry_cancel,    // a cancel is not queued, so it needs no room
   input  logic                 entry_offered,
   input  logic [FILL_BITS-1:0] fill,
   input  logic [FILL_BITS-1:0] inject_fill,
@@ -28,6 +29,7 @@ module lane_arbiter
   logic                  queue_room;
   logic                  grant;
   logic                  send;
+  logic                  queued;
 
   // ROOM
   // The counts in flight are kept one-hot, so the fill from the partition's edge meets only comparisons
@@ -48,7 +50,8 @@ module lane_arbiter
   // DECISION
   // The sequencer clears its offer one cycle after the send, so the cycle after a send offers nothing new.
   assign grant = stream_valid & stream_room;
-  assign send = entry_offered & ~stream_valid & ~tx_inject & queue_room;
+  assign send = entry_offered & ~stream_valid & ~tx_inject & (queue_room | entry_cancel);
+  assign queued = send & ~entry_cancel;
 
   // COUNTS IN FLIGHT
   assign grant_leaving = grant_history[LOOP_WORDS-1];
@@ -66,10 +69,10 @@ module lane_arbiter
 
   always_comb begin
     sends_in_flight_next = sends_in_flight;
-    if (send && !send_leaving) begin
+    if (queued && !send_leaving) begin
       sends_in_flight_next = sends_in_flight << 1;
     end
-    if (!send && send_leaving) begin
+    if (!queued && send_leaving) begin
       sends_in_flight_next = sends_in_flight >> 1;
     end
   end
@@ -82,7 +85,7 @@ module lane_arbiter
       sends_in_flight <= (LOOP_WORDS+1)'(1);
     end else begin
       grant_history <= {grant_history[LOOP_WORDS-2:0], grant};
-      send_history <= {send_history[LOOP_WORDS-2:0], send};
+      send_history <= {send_history[LOOP_WORDS-2:0], queued};
       grants_in_flight <= grants_in_flight_next;
       sends_in_flight <= sends_in_flight_next;
     end

@@ -111,28 +111,35 @@ module lane_tx
   );
 
   // INJECTION QUEUE
+  // A cancel comes as a no-operation entry with argument bit 0 set, and is not queued.
+  logic                 cancel;
   logic                 queue_pop;
   logic [50:0]          entry;
   logic                 entry_valid;
   logic [2:0]           entry_opcode;
+  logic                 entry_cancelled;
   logic                 run_ready;
   logic [3:0]           run_length;
   logic [FILL_BITS-1:0] run_limit;
 
+  assign cancel = input_valid & input_inject & (input_cmd[2:0] == OP_NOP) & input_cmd[3];
+
   inject_queue u_queue (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .scan_en       (scan_en),
-    .write         (input_valid & input_inject),
-    .write_entry   ({word_eof, word_sof, input_cmd, input_word}),
-    .pop           (queue_pop),
-    .head          (entry),
-    .head_valid    (entry_valid),
-    .head_opcode   (entry_opcode),
-    .run_ready     (run_ready),
-    .run_length    (run_length),
-    .run_limit     (run_limit),
-    .occupancy_out (inject_fill_out)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .write          (input_valid & input_inject & ~cancel),
+    .write_entry    ({word_eof, word_sof, input_cmd, input_word}),
+    .cancel         (cancel),
+    .pop            (queue_pop),
+    .head           (entry),
+    .head_valid     (entry_valid),
+    .head_opcode    (entry_opcode),
+    .head_cancelled (entry_cancelled),
+    .run_ready      (run_ready),
+    .run_length     (run_length),
+    .run_limit      (run_limit),
+    .occupancy_out  (inject_fill_out)
   );
 
   // SLOT SCHEDULER
@@ -165,6 +172,8 @@ module lane_tx
     .fifo_flush           (fifo_flush),
     .entry_valid          (entry_valid),
     .entry_opcode         (entry_opcode),
+    .entry_cancelled      (entry_cancelled),
+    .cancel               (cancel),
     .entry_argument       (entry[48:33]),
     .entry_word           (entry[32:0]),
     .entry_sof            (entry[49]),

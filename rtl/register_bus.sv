@@ -103,12 +103,19 @@ module register_bus
   end
 
   // TRANSFER STATE
-  // A core reset leaves a finished transfer with an error, so that a slave still waiting answers SLVERR.
+  // A core reset leaves an unfinished transfer with an error, so that a slave still waiting answers
+  // SLVERR. A response already waiting for the slave keeps its answer, because its target has acted.
+  logic keep_response;
+
+  assign keep_response = request_valid & (state == DONE) & ~response_error;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= DONE;
-      response_error <= 1'b1;
-      response_rdata <= '0;
+      if (!keep_response) begin
+        response_error <= 1'b1;
+        response_rdata <= '0;
+      end
     end else begin
       case (state)
         IDLE: begin

@@ -24,6 +24,8 @@ module slot_scheduler
 
   input  logic                 entry_valid,
   input  logic [2:0]           entry_opcode,
+  input  logic                 entry_cancelled,
+  input  logic                 cancel,
   input  logic [15:0]          entry_argument,
   input  logic [32:0]          entry_word,
   input  logic                 entry_sof,
@@ -65,6 +67,7 @@ module slot_scheduler
   logic        sof_seen;
   logic [3:0]  run_remaining;
   logic        in_frame;
+  logic        inserted_frame;  // opened by an inserted SOF, so the stream waits until an EOF is sent
 
   // HEAD ENTRY
   logic idle_ready;
@@ -112,7 +115,7 @@ module slot_scheduler
   logic play_send;
   logic repeat_send;
 
-  assign run_start = slot & ~blocked & idle_ready & op_insert & run_ready & ~in_frame & (fill <= run_limit);
+  assign run_start = slot & ~blocked & idle_ready & op_insert & run_ready & (inserted_frame | (~in_frame & (fill <= run_limit)));
   assign play_send = slot & ~blocked & (state == PLAY);
   assign repeat_send = slot & ~blocked & (state == REPEAT);
 
@@ -125,8 +128,8 @@ module slot_scheduler
   logic taken_sof;
 
   assign reading = slot & ~blocked & ~run_start & (state != PLAY) & (state != REPEAT);
-  assign head_ready = (fill != '0) & (fill >= low_mark);
-  assign fall_through = (fill == '0) & (low_mark == 5'd0) & arriving;
+  assign head_ready = (fill != '0) & (fill >= low_mark) & ~inserted_frame;
+  assign fall_through = (fill == '0) & (low_mark == 5'd0) & arriving & ~inserted_frame;
   assign taken = head_ready | fall_through;
   assign taken_primitive = head_ready ? head_class[0] : stream_word[32];
   assign taken_sof = head_ready ? head_class[1] : stream_sof;
@@ -229,11 +232,21 @@ module slot_scheduler
       sof_seen <= 1'b0;
       run_remaining <= '0;
       in_frame <= 1'b0;
+      inserted_frame <= 1'b0;
     end else begin
       if (sof_next) begin
         in_frame <= 1'b1;
       end else if (eof_next) begin
         in_frame <= 1'b0;
+      end
+
+      // A cancel lets the stream resume even inside a frame that the cancelled entries would have ended.
+      if (cancel) begin
+        inserted_frame <= 1'b0;
+      end else if ((run_start | play_send) & entry_sof) begin
+        inserted_frame <= 1'b1;
+      end else if (eof_next) begin
+        inserted_frame <= 1'b0;
       end
 
       case (state)
@@ -258,7 +271,7 @@ module slot_scheduler
         end
 
         ARMED: begin
-          if (target) begin
+          if (target | entry_cancelled) begin
             state <= duplicate ? REPEAT : RELEASE;
           end else if (reading & taken) begin
             if (~anchor_sof) begin
