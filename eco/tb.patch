@@ -11,7 +11,7 @@
      ]
 --- a/tb/alavus_xbar_tb.sv
 +++ b/tb/alavus_xbar_tb.sv
-@@ -12,6 +12,7 @@
+@@ -13,6 +13,7 @@
    localparam int MAX_ERRORS = 20;
    localparam logic [31:0] ID_VALUE = 32'h414C_5801;
    localparam logic [31:0] HARD_RESET = 32'h5A3C_18BC;
@@ -19,7 +19,7 @@
    localparam int QUAD_A_HOST = 0;
    localparam int QUAD_B_HOST = 1;
    localparam int QUAD_A_TARGET = 2;
-@@ -127,6 +128,12 @@
+@@ -128,6 +129,12 @@
    int watch_edge [$];
    int watch_idle_edge;                   // first edge with tx_elec_idle high, -1 before
  
@@ -32,7 +32,7 @@
    // COUNTER VIEWS
    // Each register counter or sticky bit is a view of an event count since reset, less the count at
    // its last clear; the clear lands somewhere in the clearing write's window.
-@@ -372,15 +379,18 @@
+@@ -373,15 +380,18 @@
    endfunction
  
    // RECEIVE SIDE
@@ -53,7 +53,7 @@
          stream_valid[lane][slot] = 1;
          stream_item[lane][slot] = item;
          if (item.code_error)
-@@ -474,35 +484,42 @@
+@@ -475,35 +485,42 @@
    endfunction
  
    // TRANSMIT SIDE
@@ -102,7 +102,7 @@
          if (seen_valid !== 1'b0 || seen_data !== '0 || $isunknown(seen_idle))
            fail_stop($sformatf("output %0d leaving core reset (pin low from edge %0d to %0d): valid %b idle %b data %h",
                                index, core_fall, core_rise, seen_valid, seen_idle, seen_data));
-@@ -510,8 +527,12 @@
+@@ -511,8 +528,12 @@
        end
        if (tracker[index].active) begin
          string message;
@@ -117,7 +117,7 @@
          if (message != "")
            fail_stop(message);
          else begin
-@@ -568,7 +589,13 @@
+@@ -569,7 +590,13 @@
      for (int lane = 0; lane < 16; lane++) begin
        logic [39:0] word;
        bit valid;
@@ -132,7 +132,7 @@
          valid = single_word_edge[lane] == now + 1;
          if (valid) begin
            word = encode_dword(ALIGN_DWORD, 1'b1, source[lane].rd);
-@@ -584,6 +611,24 @@
+@@ -585,6 +612,24 @@
        rx_valid[lane / 4][lane % 4] = valid;
        rx_data[lane / 4][40*(lane % 4) +: 40] = valid ? word : 40'h0;
      end
@@ -157,7 +157,7 @@
    endfunction
  
    // SEQUENCER STATUS
-@@ -823,18 +868,21 @@
+@@ -824,18 +869,21 @@
    endfunction
  
    // PER-CYCLE WORK
@@ -182,7 +182,7 @@
      axi_monitor(now);
      sequencer_check(now);
      status_check(now);
-@@ -1434,25 +1482,30 @@
+@@ -1438,25 +1486,30 @@
      check_counters();
    endtask
  
@@ -227,7 +227,7 @@
      wait_cycles(WRITE_WINDOW);
      for (int lane = 0; lane < 16; lane++) begin
        int output_index;
-@@ -1476,19 +1529,28 @@
+@@ -1480,19 +1533,28 @@
      worst_group = '{0, 0, 0};
      for (int index = 0; index < 16; index++) begin
        int group;
@@ -265,7 +265,7 @@
      check_counters();
    endtask
  
-@@ -2367,6 +2429,48 @@
+@@ -2504,6 +2566,48 @@
          end
    endtask
  
@@ -314,7 +314,7 @@
    task automatic test_registers();
      logic [15:0] unmapped [] = '{16'h000C, 16'h00FC, 16'h0180, 16'h01FC, 16'h0208, 16'h020C, 16'h0218,
                                   16'h0300, 16'h0FFC, 16'h2000, 16'h3FFC, 16'h4010, 16'h401C, 16'h403C,
-@@ -2571,17 +2675,38 @@
+@@ -2708,17 +2812,38 @@
    endtask
  
    // RUN
@@ -353,7 +353,7 @@
      core_fall = 0;
      core_rise = 0;
      axi_fall = -100;
-@@ -2634,12 +2759,9 @@
+@@ -2771,12 +2896,9 @@
      reset_views();
      if ($value$plusargs("trace=%d", traced) && traced >= 0 && traced < 16)
        tracker[traced].trace = 1;
@@ -369,7 +369,7 @@
      if (!tables_loaded) begin
        $display("ERROR the code tables in tests/cases could not be read");
        $display("BENCH FAIL");
-@@ -2660,19 +2782,21 @@
+@@ -2797,19 +2919,21 @@
      core_rise = cycle + 1;
      wait_cycles(CORE_RESET_STAGES + 12);
  
@@ -414,7 +414,7 @@
    localparam int ENTRY_LATENCY = 3;      // start write to the earliest entry in a queue
    localparam int HISTORY = 128;
    localparam int MAX_HYPOTHESES = 600;
-@@ -872,7 +873,8 @@
+@@ -881,7 +882,8 @@
        endcase
      endfunction
  
@@ -424,7 +424,7 @@
      function void step(int step_edge, int choice, const ref bit stream_valid [16],
                         const ref item_t stream_item [16], input LaneEntries entries,
                         input logic [31:0] frames [4]);
-@@ -1064,6 +1066,7 @@
+@@ -1073,6 +1075,7 @@
      longint stream_words;
      longint slots;
      int worst_latency;
@@ -432,7 +432,7 @@
      bit measure_latency;
      bit last_stream;
      item_t last_item;
-@@ -1081,6 +1084,7 @@
+@@ -1090,6 +1093,7 @@
        stream_words = 0;
        slots = 0;
        worst_latency = 0;
@@ -440,7 +440,7 @@
        measure_latency = 0;
        trace = 0;
        last_step = -1;
-@@ -1255,7 +1259,7 @@
+@@ -1264,7 +1268,7 @@
        if (last_stream) begin
          int latency;
          stream_words++;

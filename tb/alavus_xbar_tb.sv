@@ -1586,6 +1586,7 @@ module alavus_xbar_tb;
     abort_in_frame();
     inserted_frame_held();
     inserted_frame_split();
+    abort_before_run_sof();
   endtask
 
   task automatic run_each_length();
@@ -1924,6 +1925,136 @@ module alavus_xbar_tb;
     source[8].idle_data_percent = 33;
     source[8].finish = 1;
     wait_cycles(100);
+  endtask
+
+  // Eleven data dwords and an SATA SOF in one run, then eleven more and an SATA EOF in a second, aborted
+  // while the first run plays. The SOF still goes out, and the stream must follow it, because the EOF is
+  // cancelled.
+  task automatic abort_before_run_sof();
+    string name;
+    int first_index;
+    int sof_index;
+    int resume_index;
+    int abort_edge;
+    int sof_edge;
+    int stop;
+    int expected;
+    int count;
+    logic [31:0] data;
+    name = "abort_before_run_sof";
+    begin_watched_case();
+    for (int position = 0; position < 12; position++) begin
+      write_entry(0, position, position == 11 ? make_entry(OP_INSERT, SOF_SATA_RESET, 1'b1, 8'h01, 1'b1)
+                                              : make_entry(OP_INSERT, 32'h2200_0000 + 32'(position), 1'b0, 8'h01));
+      write_entry(0, 12 + position, position == 11 ? make_entry(OP_INSERT, EOF_SATA_RESET, 1'b1, 8'h01, 1'b1, 1'b1)
+                                                   : make_entry(OP_INSERT, 32'h22EE_0000 + 32'(position), 1'b0, 8'h01));
+    end
+
+    // Numbered SAS frames at 1/20 into a 6 Gb/s output, so that the run's twelve slots take about 80 cycles
+    // and a held stream cannot overflow the FIFO within the case
+    reg_write(lane_address(0, 1), 32'h1403);
+    source[8].sas_only = 1;
+    source[8].numbered = 1;
+    source[8].numbered_next = 0;
+    source[8].frame_min = 8;
+    source[8].frame_max = 8;
+    source[8].idle_min = 2;
+    source[8].idle_max = 2;
+    source[8].idle_data_percent = 0;
+    source_frames(8, 1, 20);
+    wait_cycles(300);
+
+    // Abort as soon as the run's first word is seen
+    start_sequence(0, 0, 256, 3000);
+    wait_watch(32'h2200_0000, 1'b0, 0, 800, first_index);
+    if (first_index >= 0) begin
+      reg_write(16'h0200, 32'h2);
+      abort_edge = result_write_accept;
+      wait_watch(SOF_SATA_RESET, 1'b1, first_index, 300, sof_index);
+    end
+    if (first_index < 0 || sof_index < 0) begin
+      fail($sformatf("case %s: the run's first word and its SOF were not both sent; a_host lane 0 sent%s",
+                     name, watch_list(0, 60)));
+      reg_write(16'h0200, 32'h2);
+      abort_edge = result_write_accept;
+      sof_index = watch_word.size() - 1;
+      sof_edge = cycle;
+    end else begin
+      sof_edge = watch_edge[sof_index];
+      $display("case %s: abort accepted %0d cycles after the run's first word was sent and %0d cycles before its SOF",
+               name, abort_edge - watch_edge[first_index], sof_edge - abort_edge);
+      if (sof_edge - abort_edge < CANCEL_WINDOW)
+        fail($sformatf("case %s: abort accepted at edge %0d, only %0d cycles before the run's SOF was sent, so the cancel may have come after it",
+                       name, abort_edge, sof_edge - abort_edge));
+      if (sof_index != first_index + 11)
+        fail($sformatf("case %s: the run went out as%s", name, watch_list(first_index, sof_index - first_index + 1)));
+      for (int position = 0; position < 11 && sof_index == first_index + 11; position++)
+        if (watch_word[first_index + position].dword != 32'h2200_0000 + 32'(position)
+            || watch_word[first_index + position].primitive_flag) begin
+          fail($sformatf("case %s: the run went out as%s", name, watch_list(first_index, 12)));
+          break;
+        end
+    end
+
+    // The stream from the word after the last one sent before the run
+    expected = 32'h5354_0000;
+    for (int index = 0; index <= sof_index; index++)
+      if (!watch_word[index].primitive_flag && watch_word[index].dword[31:16] == 16'h5354)
+        expected = watch_word[index].dword + 1;
+    stop = sof_edge + 100;
+    resume_index = -1;
+    while (resume_index < 0 && cycle < stop) begin
+      next_cycle();
+      resume_index = watch_find(expected, 1'b0, sof_index + 1);
+    end
+    if (resume_index >= 0) begin
+      $display("case %s: stream dword %h sent %0d cycles after the run's SOF", name, expected,
+               watch_edge[resume_index] - sof_edge);
+    end else begin
+      fail($sformatf("case %s: in the 100 cycles after the run's SOF at edge %0d a_host lane 0 sent%s, not the stream's dword %h",
+                     name, sof_edge, watch_list(sof_index + 1, 20), expected));
+      source[8].mode = 0;
+    end
+
+    // Sequencer idle without done, and nothing of the cancelled run
+    while (status_seq_busy[0] !== 1'b0 && cycle < abort_edge + 200)
+      next_cycle();
+    if (status_seq_busy[0] !== 1'b0)
+      fail($sformatf("case %s: status_seq_busy[0] still high 200 cycles after the abort was accepted at edge %0d",
+                     name, abort_edge));
+    case_read(name, 16'h0204, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("case %s: SEQ_A_STATUS %h after the abort, busy", name, data));
+    case_read(name, 16'h0004, data);
+    if (data[2] !== 1'b0)
+      fail($sformatf("case %s: STATUS %h after the abort, seq_a_done set", name, data));
+    source[8].finish = 1;
+    wait_cycles(300);
+    count = 0;
+    foreach (watch_word[index])
+      if (watch_word[index].dword[31:16] == 16'h22EE || watch_word[index].dword == EOF_SATA_RESET)
+        count++;
+    if (count > 0)
+      fail($sformatf("case %s: a_host lane 0 sent %0d words of the cancelled run:%s", name, count,
+                     watch_list(sof_index + 1, 40)));
+
+    // Every stream data dword sent once and in order
+    expected = 32'h5354_0000;
+    count = 0;
+    foreach (watch_word[index])
+      if (!watch_word[index].primitive_flag && watch_word[index].dword[31:16] == 16'h5354) begin
+        if (watch_word[index].dword != expected && count < 3) begin
+          fail($sformatf("case %s: stream dword %h sent where %h was due", name, watch_word[index].dword, expected));
+          count++;
+        end
+        expected = watch_word[index].dword + 1;
+      end
+    source[8].mode = 0;
+    source[8].sas_only = 0;
+    source[8].numbered = 0;
+    source[8].idle_min = 2;
+    source[8].idle_max = 6;
+    source[8].idle_data_percent = 33;
   endtask
 
   task automatic test_impair();

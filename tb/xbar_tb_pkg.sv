@@ -166,6 +166,8 @@ package xbar_tb_pkg;
     int idle_max;
     bit sata;                      // framing of the frame being sent, chosen per frame
     bit sas_only;                  // every frame in SAS framing
+    bit numbered;                  // frame data dwords count up from 0x53540000 instead of random values
+    int numbered_next;
     int idle_data_percent;         // scrambled idle dwords between frames, the rest ALIGNs
     int control_percent;           // primitives on other K characters between frames
     int pause_between_frames;      // rx_valid low cycles after each EOF
@@ -194,6 +196,8 @@ package xbar_tb_pkg;
       idle_max = 6;
       sata = 0;
       sas_only = 0;
+      numbered = 0;
+      numbered_next = 0;
       idle_data_percent = 33;
       control_percent = 0;
       pause_between_frames = 0;
@@ -275,7 +279,12 @@ package xbar_tb_pkg;
       end
       if (frame_left > 0) begin
         frame_left--;
-        send($urandom, 1'b0);
+        if (numbered) begin
+          send(32'h5354_0000 + 32'(numbered_next), 1'b0);
+          numbered_next++;
+        end else begin
+          send($urandom, 1'b0);
+        end
         return;
       end
       send(sata ? EOF_SATA_RESET : EOF_SAS_RESET, 1'b1);
