@@ -335,7 +335,8 @@ The stream waits in the FIFO meanwhile, so a frame that is longer than
 whole with only ALIGNs between its parts. ALIGNs of the stream are still
 deleted at the high mark, but other words that find the FIFO full are dropped
 and counted in OVERFLOW. A cancel ends the wait, and the stream resumes inside
-the frame.
+the frame. An SOF that a playing run sends after a cancel has reached its lane
+starts no wait.
 
 A burst, lane drop or wait entry always finishes. Any other entry can wait at
 the head of its queue for as long as its condition is not met: an insert run

@@ -203,6 +203,7 @@ class TransmitLane:
         self.queue = deque()
         self.in_frame = False
         self.inserted_frame = False
+        self.cancelled_play = False
         self.armed = None
         self.wait = 0
         self.playing = deque()
@@ -358,8 +359,10 @@ class TransmitLane:
                 self.queue.popleft()
             elif self.playing:
                 sent = self.playing.popleft()
-                if self._is_sof(sent):
+                if self._is_sof(sent) and not self.cancelled_play:
                     self.inserted_frame = True
+                if not self.playing:
+                    self.cancelled_play = False
             elif self.inserted_frame:
                 self.align_inserted += 1
                 sent = ALIGN_WORD
@@ -390,6 +393,7 @@ class TransmitLane:
             self.queue.append(head)
         self.armed = None
         self.inserted_frame = False
+        self.cancelled_play = bool(self.playing)
 
     def set_lane_drop(self, value):
         if value and not self.lane_drop:

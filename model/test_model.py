@@ -238,6 +238,19 @@ def test_cancel_discards_queued_entries():
     assert lane.step(None, slot=True)[1]
 
 
+def test_cancel_during_run_holds_nothing():
+    lane = TransmitLane(DEPTH)
+    run = [Entry(0x22220000 + index, False, 1, OP_INSERT) for index in range(3)]
+    run.append(Entry(SOF_SAS, True, 1, OP_INSERT, run_end=True))
+    for entry in run:
+        lane.step(None, entry)
+    assert lane.step(None, slot=True)[0] == run[0].word()
+    lane.cancel()
+    sent = [lane.step(stream_word(0x33330000 + index), slot=True)[0] for index in range(4)]
+    assert sent[:3] == [entry.word() for entry in run[1:]]
+    assert not lane.inserted_frame and sent[3] == stream_word(0x33330000)
+
+
 def test_substitute_anchored():
     lane = TransmitLane(DEPTH)
     entry = Entry(0xDEADBEEF, False, 1, OP_SUBSTITUTE, argument=0x8000 | 4)

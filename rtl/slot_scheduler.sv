@@ -240,10 +240,11 @@ module slot_scheduler
         in_frame <= 1'b0;
       end
 
-      // A cancel lets the stream resume even inside a frame that the cancelled entries would have ended.
+      // A cancel lets the stream resume even inside a frame that the cancelled entries would have ended,
+      // and an SOF from the rest of a run that plays on after the cancel holds nothing.
       if (cancel) begin
         inserted_frame <= 1'b0;
-      end else if ((run_start | play_send) & entry_sof) begin
+      end else if ((run_start | play_send) & entry_sof & ~entry_cancelled) begin
         inserted_frame <= 1'b1;
       end else if (eof_next) begin
         inserted_frame <= 1'b0;
