@@ -1587,6 +1587,7 @@ module alavus_xbar_tb;
     inserted_frame_held();
     inserted_frame_split();
     abort_before_run_sof();
+    abort_during_cancel();
   endtask
 
   task automatic run_each_length();
@@ -2055,6 +2056,65 @@ module alavus_xbar_tb;
     source[8].idle_min = 2;
     source[8].idle_max = 6;
     source[8].idle_data_percent = 33;
+  endtask
+
+  // A second abort while the first cancel waits for output 1, whose stream has a word in every cycle.
+  // No lane that took the first cancel can have queued anything since, so the second abort joins it: busy
+  // clears once output 1 takes the cancel, although output 0 has no free cycle by then.
+  task automatic abort_during_cancel();
+    string name;
+    int first_edge;
+    int second_edge;
+    int stop_edge;
+    logic [31:0] data;
+    name = "abort_during_cancel";
+    begin_watched_case();
+    tracker[1].active = 0;
+    write_entry(0, 30, make_entry(OP_INSERT, 32'h3300_0000, 1'b0, 8'h02, 1'b1, 1'b1));
+    reg_write(lane_address(0, 1), 32'h0101);
+    reg_write(lane_address(1, 1), 32'h0101);
+    source[9].pace(1, 1);
+    source[9].mode = 1;
+    wait_cycles(60);
+
+    // Entry held at output 1, then the first abort
+    start_sequence(0, 30, 256, 3000);
+    wait_cycles(100);
+    if (status_seq_busy[0] !== 1'b1)
+      fail($sformatf("case %s: the entry for output 1 was not held before the abort", name));
+    reg_write(16'h0200, 32'h2);
+    first_edge = result_write_accept;
+    wait_cycles(100);
+    if (status_seq_busy[0] !== 1'b1)
+      fail($sformatf("case %s: status_seq_busy[0] low 100 cycles after the abort at edge %0d, while output 1 had no free cycle",
+                     name, first_edge));
+
+    // Output 0 without a free cycle, the second abort, then output 1's stream stops
+    source[8].pace(1, 1);
+    source[8].mode = 1;
+    wait_cycles(60);
+    reg_write(16'h0200, 32'h2);
+    second_edge = result_write_accept;
+    if (status_seq_busy[0] !== 1'b1)
+      fail($sformatf("case %s: status_seq_busy[0] low after the second abort at edge %0d", name, second_edge));
+    wait_cycles(20);
+    source[9].mode = 0;
+    stop_edge = cycle;
+    while (status_seq_busy[0] !== 1'b0 && cycle < stop_edge + 100)
+      next_cycle();
+    if (status_seq_busy[0] !== 1'b0)
+      fail($sformatf("case %s: status_seq_busy[0] still high 100 cycles after output 1's stream stopped at edge %0d, while output 0's stream, running since before the second abort at edge %0d, left it no free cycle",
+                     name, stop_edge, second_edge));
+    else
+      $display("case %s: status_seq_busy[0] low %0d cycles after output 1's stream stopped", name, cycle - stop_edge);
+    case_read(name, 16'h0204, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("case %s: SEQ_A_STATUS %h with output 0 still streaming, busy", name, data));
+    source[8].mode = 0;
+    wait_cycles(60);
+    case_read(name, 16'h0004, data);
+    if (data[2] !== 1'b0)
+      fail($sformatf("case %s: STATUS %h after the aborts, seq_a_done set", name, data));
   endtask
 
   task automatic test_impair();
