@@ -214,6 +214,26 @@ FF.
      - 0
      - 24,464
      - 112,700 die
+   * - `Injection and reset mends`_
+     - lane_quad
+     - global route of cd7ae0c, the flow's figures; detailed route stopped
+     - +15.2
+     - 0
+     - +6.41
+     - 0
+     - not run
+     - 44,468
+     - 8,834 core
+   * - `Injection and reset mends`_
+     - lane_quad
+     - global route of a005f64, the flow's figures
+     - +17.5
+     - 0
+     - +8.00
+     - 0
+     - not run
+     - 44,330
+     - 8,823 core
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst
@@ -223,3 +243,4 @@ FF.
 .. _Closure pass: closure_pass.rst
 .. _ECO revision trial: eco_revision_trial.rst
 .. _Release 1.0 build: release.rst
+.. _Injection and reset mends: injection_mends.rst

@@ -1,0 +1,152 @@
+Injection and reset mends
+=========================
+
+Five faults in the injection path and the resets were found against the
+specification and the AXI standard. Each got a bench case first, in the runs
+that already exist, and the RTL was then mended in both levels. This record
+gives the cases, the mends, the function sign-off of the mended RTL and the
+layouts started from it. No layout of the mended RTL is finished, so nothing
+here is a sign-off figure of a layout.
+
+Faults and mends
+----------------
+
+- A sequence left an insert run open on a lane that its last entry did not
+  name, because only the last entry got ``run end``. The sequencer now sends
+  a no-operation entry, which closes the run, to every lane whose last entry
+  from the sequence was an insert without ``run end``, and only then clears
+  ``busy``.
+- ``abort`` waited until every lane had taken the current entry, so a lane
+  whose queue was full behind an entry that could not act (an insert run in a
+  stream that stopped inside a frame) kept the sequencer busy until a core
+  reset. An abort now withdraws the current entry and sends a cancel to the
+  link's eight lanes, which the arbiter sends without queue room. A lane
+  queues no cancel. It marks every stored entry, shows a marked head as no
+  operation so that the entries leave one a cycle, and releases an armed
+  operation. A run that is playing finishes.
+- A frame inserted as more than ``INJECT_DEPTH`` entries, or split over
+  runs, was cut after its first part, whose SOF set the frame state that the
+  second part waited on. A run that sends an SOF now holds the stream until
+  an EOF is sent, and the next run then starts as soon as it is complete,
+  without the frame gap and room conditions. A cancel ends the hold.
+- The slave cleared ``bvalid`` and ``rvalid`` from the second register of
+  ``rst_axi_n``, so both were still high inside the reset and, after a reset
+  of one or two cycles, at the first edge after it. Both now clear from the
+  pin and the first register as well (AMBA AXI A3.1.2).
+- A sequence memory write accepted up to three edges before a core reset's
+  edge 0, or at it, was answered SLVERR and still written: the register bus
+  turned a finished OKAY into an error at its reset, and the sequencer, reset
+  only at edge 4, still wrote the memory. Memory accesses and the memory's
+  write now stop while the reset pipeline's ``released`` is low, and the
+  register bus keeps a finished OKAY through a core reset. The other register
+  targets act at the latest at edge 3 and are reset at edge 4, so only the
+  sequence memory keeps an effect.
+
+The first layout of the mends (below) was stopped when a further fault
+showed in the abort path: a run that plays on after a cancel and sends an
+SOF set the hold again, and the stream then waited for an EOF that had been
+cancelled. From a005f64 an SOF of a cancelled entry sets no hold. Its case,
+``abort_before_run_sof`` in ``test=inject``, aborts 4 cycles after a run's
+first word and 70 cycles before its SOF. On cd7ae0c it failed with only
+ALIGNs in the 100 cycles after the SOF; on a005f64 the stream's next data
+dword goes 26 cycles after it, and the bench passes, 16 of 16 items.
+
+Bench cases
+-----------
+
+Each case is part of an existing run, so the bench keeps its twelve runs.
+``signoff run --only bench`` on the RTL before the mends and after them:
+
+==========================  ==========  ==================================  ==========================
+Case                        Run         RTL before the mends                mended RTL (cd7ae0c)
+==========================  ==========  ==================================  ==========================
+``open_run_at_end``         inject      only ALIGNs for 400 cycles          insert sent after 23 cycles
+``abort_in_frame``          inject      busy 200 cycles after the abort,    busy low 6 cycles after
+                                        memory write SLVERR                 the abort
+``inserted_frame_held``     inject      SOF and 11 data dwords, then        EOF sent 113 cycles after
+                                        ALIGNs                              the start
+``inserted_frame_split``    inject      a stream frame between the          SOF and EOF at 16 and 43
+                                        inserted SOF and EOF                cycles
+``slave_reset_valids``      axi_reset   ``bvalid`` 1 at edge 1 (ready low   pass, 12 rounds
+                                        in reset)
+``reset_write_sweep``       core_reset  SLVERR and written at edges -3 to   SLVERR and unchanged at
+                                        0                                   edges -2 to 1, OKAY and
+                                                                            written at edge -3
+==========================  ==========  ==================================  ==========================
+
+On the mended RTL all 16 bench items pass (``signoff --only bench`` in an
+output folder of its own, 261 s with the build). On the RTL before the mends
+the 12 runs took 14.2 s at best of three with the new cases and 14.5 s
+without them, on a loaded machine.
+
+Function sign-off of the mended RTL
+-----------------------------------
+
+``make -f flow/signoff.mk signoff-function`` on cd7ae0c, two cores a run:
+
+=================  ===========  ===========  ============  ====================
+Level              Lines        Branches     Mutants       Control mutants
+=================  ===========  ===========  ============  ====================
+lane_quad          100%         99.5%        29 of 30      20 of 20
+alavus_xbar        100%         99.4%        30 of 30      19 of 20
+alavus_xbar_eco    100%         99.4%        30 of 30      19 of 20
+=================  ===========  ===========  ============  ====================
+
+The partition's survivor is the long event counter's, as before. The top's
+is new: ``state != CANCEL`` stuck at 1 in ``cancelling``, so that an abort
+during a cancel starts the cancel again. The sequencer takes no new entry
+while it is busy, so a second cancel finds nothing new to discard in any
+lane, and only the busy time can show it, while a lane that already took
+the cancel has no free cycle. The case ``abort_during_cancel`` (6c76e57)
+gives two lanes a stream word in every cycle (source and output at 1/1),
+writes a second abort during the first cancel and wants busy low within 100
+cycles of the first lane's stream stopping. It passes on the RTL (busy low
+after 11 cycles) and fails with the mutant placed by hand. Sign-off's mutant
+run has not been repeated on that commit.
+
+Layouts
+-------
+
+The partition of cd7ae0c was built at eight threads beside the bench work.
+Against the second candidate of the earlier RTL it came out as follows
+(stage reports):
+
+=======================  =====================  ==================
+Stage                    cd7ae0c                Second candidate
+=======================  =====================  ==================
+placement                +58.5 ps               +87.4 ps
+clock tree               +15.1 ps, hold +4.35   +53.4 ps, hold
+                                                +7.95
+global route             +15.2 ps, hold +6.41,  +31.4 ps,
+                         44,468 cells,          44,109 cells,
+                         0 overflow             0 overflow
+=======================  =====================  ==================
+
+The worst path at every stage from the clock tree on runs from the burst
+generator's ``remaining`` count through ``generator_holding`` and the
+scheduler's FIFO enables into an entry's clock gate in ``u_fifo``. Detailed
+routing went from 17,554 violations to 2,702 and 1,845 in its first
+iterations and was stopped in its fourth, at 1,247, for the mend above. The
+layout of a005f64 started again from synthesis, at eight threads:
+
+=======================  =====================
+Stage                    a005f64
+=======================  =====================
+placement                +92.6 ps
+clock tree               +28.3 ps, hold +7.73
+global route             +17.5 ps, hold +8.00,
+                         44,330 cells,
+                         0 overflow
+=======================  =====================
+
+The worst path after global route is the same generator to clock gate path,
+in lane 0.
+
+The top was built early from the partition's clock tree views, at four
+threads. It placed with +46.6 ps (``rst_core_n`` into the slave's ready
+registers, as before), and its clock tree stage then stopped in the
+``clk_axi`` balance: ``clk_axi`` reached its registers 22.0 ps after
+``clk_core``. With the clock tree views the partitions' latency is that of
+unrouted trees, shorter than in the final views, so the top's ``clk_core``
+registers are balanced early. The stage has not run on final views of this
+RTL yet.

@@ -26,10 +26,11 @@ netlists: flat timing and skew across the hierarchy, Vt mix, utilization,
 channels, the scan flush of all 20 chains and the reset simulations. On the
 release build every step of `make signoff` passed: both revisions' scan
 flush, reset simulation and physical checks, and the frozen partition check's
-failure on a changed hash. The RTL is frozen at commit 1348e2a
-with both outlines. The figures in this file are Release 1.0's; the current
-commit adds design rule limits to the constraints and is not yet signed off
-(Open).
+failure on a changed hash. The figures in this file are Release 1.0's, on
+the RTL of commit 1348e2a. The current commit changes the RTL of both levels
+(the injection and reset mends of commit cd7ae0c and the one after it) and
+adds design rule limits to the constraints. Its layout is not finished, and it
+is not signed off (Open).
 
 ![alavus_xbar_eco after finishing, release build](doc/images/alavus_xbar_eco_final.png)
 
@@ -191,53 +192,47 @@ a 48 GB machine.
 
 `signoff/pending` holds no row. Both revisions pass `signoff run --release`
 at every level on the clean-checkout build of Release 1.0 (run records,
-Release 1.0 build). The current commit is not yet signed off: it adds the
-design rule limits (a slew limit of 320 ps and a fanout limit of 80) to every
-level's constraints, which changes the build from global placement on, and
-its release build has not been made (run records, Release 1.1 work). Open
-for Release 1.1:
+Release 1.0 build). The current commit is not signed off, and none of the
+figures above is its own. Open:
 
-- The release build. A release clone started from an empty build folder
-  and moved with the commits of the current work before the stages that they
-  change had run (run records, Release 1.1 work, Second candidate and the
-  release clone). Its sign-off runs first with `--record`, whose figures
-  are committed to `runs/signoff.csv`, and then with `--release` on the same
-  build. `lane_quad`'s rows are the release clone's own (SIGNOFF PASS, 28
-  passed, with `--record`); the top's and the ECO revision's are still
-  Release 1.0's.
-- A second candidate build of the current scripts (partition of 333271d,
-  top from 30bd8d9 on) fixed two of the first candidate's faults at the top:
-  sign-off's `clocks`, `slack` and `electrical` pass, with the worst clock
-  pin at 33.6 ps of slew at TT (71.2 ps before the SRAMs got leaf buffers
-  of their own) and hold at +10.5 ps (+0.29 ps before the top's ECO hold
-  margin of 8 ps). Its ECO revision stopped before detailed routing with one
-  ECO net over 320 ps on global route wires, a repeater driving 64 scan
-  enable pins, after four repeater passes and again after six; from a5212fb
-  a repeater on a net of over 16 new loads takes the farther half of them,
-  and the revision then passed that point and its first route had no
-  violation. Its round 1 stopped at a pin without access (DRT-1231), and
-  its route of every wire in the same session kept 154 violations. From
-  bdd388f such a round runs once again in a new session and routes every
-  wire there; that path has not run yet.
-  The release clone's partition and top databases equal the candidate's
-  byte for byte as far as both have run (both levels' final databases), so
-  the candidate's sign-off runs foretell the release build's; only the
-  release build's own runs sign it off.
+- A layout of the current RTL, of both levels and both revisions, and its
+  sign-off. The RTL now closes every insert run at the end of a sequence,
+  cancels the link's queued entries on an abort (also when the sequencer is
+  idle), sends a frame that insert runs open whole while the stream waits,
+  holds `bvalid` and `rvalid` low from the first `clk_axi` edge of a slave
+  reset, and stops sequence memory writes as the core enters reset
+  (specification, Injection, and Clocks, resets and modes; interface,
+  Collisions). Every case of these passes in the bench, in both revisions,
+  and fails on the RTL before the mends (run records, Injection and reset
+  mends). The partition's layout of cd7ae0c reached detailed routing and was
+  stopped for the mend after it; the layout of the current RTL had reached
+  its partition's routing at this commit. `make signoff` then runs the whole
+  sign-off with `--record`, and again with `--release` on the same build.
+- The design rule limits (a slew limit of 320 ps and a fanout limit of 80 in
+  every level's constraints) also wait for that build. Two candidate builds
+  of the earlier RTL closed them at the top (sign-off's `clocks`, `slack` and
+  `electrical` passed, hold +10.5 ps), and `lane_quad` passed its whole
+  sign-off with `--record` (run records, Release 1.1 work). The ECO
+  revision's rounds now route every wire again in a new session when the
+  router finds a pin without access (DRT-1231); that path has not run yet.
 - Kept wires. Neither level's ECO stage routes among kept wires any more:
   both route every signal wire again on their guides. Among kept wires the
   router stopped at pins without access (DRT-1231) on the partition and on
   the top, and a route run again in the same session is no fresh route,
-  since the router keeps its own copy of the design between routes; the
-  third try then kept 382 violations on the top and 1,403 on the partition
-  (run records, Release 1.1 work). A retry in a new session is untried. The
-  build-time aim of routing only the changed nets is met nowhere in the base
-  stages; the ECO revision's rounds still route only their own nets.
-- On the partition 11 pins of one 63-load net stay between the ECO stage's
-  288 ps and the constraints' 320 ps after its driver is resized to BUFx24,
-  in the release build of 6888b23 as on the candidate.
+  since the router keeps its own copy of the design between routes (run
+  records, Release 1.1 work). A retry in a new session is untried there.
+- On the earlier RTL's partition 11 pins of one 63-load net stayed between
+  the ECO stage's 288 ps and the constraints' 320 ps after its driver was
+  resized to BUFx24.
 - Flat hold at SS and flat setup at FF. The flat timing check now judges
   both in every mode and in both revisions, but no finished build has run
   it yet, so the flat hold figures in the targets above are FF figures only.
+- The mutant runs of the current RTL. On cd7ae0c one top mutant survived
+  (`state != CANCEL` stuck at 1 in the sequencer's abort decode, which lets
+  an abort during a cancel start it again), and the bench has had the case
+  `abort_during_cancel` for it since 6c76e57. The case fails with that
+  mutant placed by hand; sign-off's own mutant run has not yet run on the
+  current commit (run records, Injection and reset mends).
 
 Done toward Release 1.1: under the new limits sign-off's `electrical` check
 passes on the release 1.0 `lane_quad` and `alavus_xbar` (19 of 19 items each;
