@@ -265,7 +265,7 @@
      check_counters();
    endtask
  
-@@ -2564,6 +2626,48 @@
+@@ -2574,6 +2636,48 @@
          end
    endtask
  
@@ -314,7 +314,7 @@
    task automatic test_registers();
      logic [15:0] unmapped [] = '{16'h000C, 16'h00FC, 16'h0180, 16'h01FC, 16'h0208, 16'h020C, 16'h0218,
                                   16'h0300, 16'h0FFC, 16'h2000, 16'h3FFC, 16'h4010, 16'h401C, 16'h403C,
-@@ -2768,17 +2872,38 @@
+@@ -2778,17 +2882,38 @@
    endtask
  
    // RUN
@@ -353,7 +353,7 @@
      core_fall = 0;
      core_rise = 0;
      axi_fall = -100;
-@@ -2831,12 +2956,9 @@
+@@ -2841,12 +2966,9 @@
      reset_views();
      if ($value$plusargs("trace=%d", traced) && traced >= 0 && traced < 16)
        tracker[traced].trace = 1;
@@ -369,7 +369,7 @@
      if (!tables_loaded) begin
        $display("ERROR the code tables in tests/cases could not be read");
        $display("BENCH FAIL");
-@@ -2857,19 +2979,21 @@
+@@ -2867,19 +2989,21 @@
      core_rise = cycle + 1;
      wait_cycles(CORE_RESET_STAGES + 12);
  

@@ -1587,7 +1587,8 @@ module alavus_xbar_tb;
     inserted_frame_held();
     inserted_frame_split();
     abort_before_run_sof();
-    abort_during_cancel();
+    abort_during_cancel(0);
+    abort_during_cancel(1);
   endtask
 
   task automatic run_each_length();
@@ -2058,63 +2059,72 @@ module alavus_xbar_tb;
     source[8].idle_data_percent = 33;
   endtask
 
-  // A second abort while the first cancel waits for output 1, whose stream has a word in every cycle.
-  // No lane that took the first cancel can have queued anything since, so the second abort joins it: busy
-  // clears once output 1 takes the cancel, although output 0 has no free cycle by then.
-  task automatic abort_during_cancel();
+  // A second abort while the first cancel waits for host lane 1 of the link, whose stream has a word in
+  // every cycle. No lane that took the first cancel can have queued anything since, so the second abort
+  // joins it: busy clears once lane 1 takes the cancel, although lane 0 has no free cycle by then.
+  task automatic abort_during_cancel(int link);
     string name;
+    int waiting;                         // output whose stream keeps the cancel waiting
+    int full;                            // output that took the first cancel, streaming at the second
     int first_edge;
     int second_edge;
     int stop_edge;
+    logic [15:0] control;
     logic [31:0] data;
-    name = "abort_during_cancel";
+    name = $sformatf("abort_during_cancel (link %s)", link == 0 ? "A" : "B");
+    waiting = 4 * link + 1;
+    full = 4 * link;
+    control = 16'h0200 + 16'(16'h10 * link);
     begin_watched_case();
-    tracker[1].active = 0;
-    write_entry(0, 30, make_entry(OP_INSERT, 32'h3300_0000, 1'b0, 8'h02, 1'b1, 1'b1));
-    reg_write(lane_address(0, 1), 32'h0101);
-    reg_write(lane_address(1, 1), 32'h0101);
-    source[9].pace(1, 1);
-    source[9].mode = 1;
+    tracker[waiting].active = 0;
+    tracker[full].active = 0;
+    write_entry(link, 30, make_entry(OP_INSERT, 32'h3300_0000, 1'b0, 8'h02, 1'b1, 1'b1));
+    reg_write(lane_address(full, 1), 32'h0101);
+    reg_write(lane_address(waiting, 1), 32'h0101);
+    source[straight_source(waiting)].pace(1, 1);
+    source[straight_source(waiting)].mode = 1;
     wait_cycles(60);
 
-    // Entry held at output 1, then the first abort
-    start_sequence(0, 30, 256, 3000);
+    // Entry held at lane 1, then the first abort
+    start_sequence(link, 30, 256, 3000);
     wait_cycles(100);
-    if (status_seq_busy[0] !== 1'b1)
-      fail($sformatf("case %s: the entry for output 1 was not held before the abort", name));
-    reg_write(16'h0200, 32'h2);
+    if (status_seq_busy[link] !== 1'b1)
+      fail($sformatf("case %s: the entry for output %0d was not held before the abort", name, waiting));
+    reg_write(control, 32'h2);
     first_edge = result_write_accept;
     wait_cycles(100);
-    if (status_seq_busy[0] !== 1'b1)
-      fail($sformatf("case %s: status_seq_busy[0] low 100 cycles after the abort at edge %0d, while output 1 had no free cycle",
-                     name, first_edge));
+    if (status_seq_busy[link] !== 1'b1)
+      fail($sformatf("case %s: status_seq_busy[%0d] low 100 cycles after the abort at edge %0d, while output %0d had no free cycle",
+                     name, link, first_edge, waiting));
 
-    // Output 0 without a free cycle, the second abort, then output 1's stream stops
-    source[8].pace(1, 1);
-    source[8].mode = 1;
+    // Lane 0 without a free cycle, the second abort, then lane 1's stream stops
+    source[straight_source(full)].pace(1, 1);
+    source[straight_source(full)].mode = 1;
     wait_cycles(60);
-    reg_write(16'h0200, 32'h2);
+    reg_write(control, 32'h2);
     second_edge = result_write_accept;
-    if (status_seq_busy[0] !== 1'b1)
-      fail($sformatf("case %s: status_seq_busy[0] low after the second abort at edge %0d", name, second_edge));
+    if (status_seq_busy[link] !== 1'b1)
+      fail($sformatf("case %s: status_seq_busy[%0d] low after the second abort at edge %0d", name, link, second_edge));
     wait_cycles(20);
-    source[9].mode = 0;
+    source[straight_source(waiting)].mode = 0;
     stop_edge = cycle;
-    while (status_seq_busy[0] !== 1'b0 && cycle < stop_edge + 100)
+    while (status_seq_busy[link] !== 1'b0 && cycle < stop_edge + 100)
       next_cycle();
-    if (status_seq_busy[0] !== 1'b0)
-      fail($sformatf("case %s: status_seq_busy[0] still high 100 cycles after output 1's stream stopped at edge %0d, while output 0's stream, running since before the second abort at edge %0d, left it no free cycle",
-                     name, stop_edge, second_edge));
+    if (status_seq_busy[link] !== 1'b0)
+      fail($sformatf("case %s: status_seq_busy[%0d] still high 100 cycles after output %0d's stream stopped at edge %0d, while output %0d's stream, running since before the second abort at edge %0d, left it no free cycle",
+                     name, link, waiting, stop_edge, full, second_edge));
     else
-      $display("case %s: status_seq_busy[0] low %0d cycles after output 1's stream stopped", name, cycle - stop_edge);
-    case_read(name, 16'h0204, data);
+      $display("case %s: status_seq_busy[%0d] low %0d cycles after output %0d's stream stopped", name, link,
+               cycle - stop_edge, waiting);
+    case_read(name, control + 16'h4, data);
     if (data[0] !== 1'b0)
-      fail($sformatf("case %s: SEQ_A_STATUS %h with output 0 still streaming, busy", name, data));
-    source[8].mode = 0;
+      fail($sformatf("case %s: SEQ_%s_STATUS %h with output %0d still streaming, busy", name, link == 0 ? "A" : "B",
+                     data, full));
+    source[straight_source(full)].mode = 0;
     wait_cycles(60);
     case_read(name, 16'h0004, data);
-    if (data[2] !== 1'b0)
-      fail($sformatf("case %s: STATUS %h after the aborts, seq_a_done set", name, data));
+    if (data[2 + link] !== 1'b0)
+      fail($sformatf("case %s: STATUS %h after the aborts, done set", name, data));
   endtask
 
   task automatic test_impair();
