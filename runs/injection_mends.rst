@@ -97,12 +97,16 @@ is new: ``state != CANCEL`` stuck at 1 in ``cancelling``, so that an abort
 during a cancel starts the cancel again. The sequencer takes no new entry
 while it is busy, so a second cancel finds nothing new to discard in any
 lane, and only the busy time can show it, while a lane that already took
-the cancel has no free cycle. The case ``abort_during_cancel`` (6c76e57)
-gives two lanes a stream word in every cycle (source and output at 1/1),
+the cancel has no free cycle. The case ``abort_during_cancel`` gives two
+lanes of a link a stream word in every cycle (source and output at 1/1),
 writes a second abort during the first cancel and wants busy low within 100
 cycles of the first lane's stream stopping. It passes on the RTL (busy low
-after 11 cycles) and fails with the mutant placed by hand. Sign-off's mutant
-run has not been repeated on that commit.
+after 11 cycles). In 6c76e57 it ran on link A only, and sign-off's mutant
+run of that commit still drew the mutant in ``u_sequencer_b``, which
+survived. From f981ea6 the case runs on both links, and sign-off's mutant
+run on a copy of it with the mend of a005f64 caught 30 of 30 and 20 of 20,
+mutant 99 by ``test=inject`` (busy of link B still high 100 cycles after its
+stream stopped).
 
 Layouts
 -------

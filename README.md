@@ -227,12 +227,6 @@ figures above is its own. Open:
 - Flat hold at SS and flat setup at FF. The flat timing check now judges
   both in every mode and in both revisions, but no finished build has run
   it yet, so the flat hold figures in the targets above are FF figures only.
-- The mutant runs of the current RTL. On cd7ae0c one top mutant survived
-  (`state != CANCEL` stuck at 1 in the sequencer's abort decode, which lets
-  an abort during a cancel start it again), and the bench has had the case
-  `abort_during_cancel` for it since 6c76e57. The case fails with that
-  mutant placed by hand; sign-off's own mutant run has not yet run on the
-  current commit (run records, Injection and reset mends).
 
 Done toward Release 1.1: under the new limits sign-off's `electrical` check
 passes on the release 1.0 `lane_quad` and `alavus_xbar` (19 of 19 items each;
