@@ -232,8 +232,8 @@ does it clear ``busy`` and set ``done``.
 - An insert run that is playing, the repeat of a duplicate whose target has
   been sent, and a burst, lane drop or wait that is running finish as usual.
 - ``busy`` clears once every lane of the link has taken the cancel, within a
-  few tens of cycles at the PHY's rates. An aborted sequence does not set
-  ``done``.
+  few tens of cycles at the PHY's rates. An abort during the cancel joins it.
+  An aborted sequence does not set ``done``.
 
 Entry format
 ~~~~~~~~~~~~
