@@ -144,7 +144,9 @@ global route             +17.5 ps, hold +8.00,
 =======================  =====================
 
 The worst path after global route is the same generator to clock gate path,
-in lane 0.
+in lane 0. Its detailed route went from 17,524 violations to 2,903 in its
+first iterations and was still running when the session that made it ended,
+which ends the run; it starts again from the global route database.
 
 The top was built early from the partition's clock tree views, at four
 threads. It placed with +46.6 ps (``rst_core_n`` into the slave's ready
