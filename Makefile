@@ -146,12 +146,37 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route
 	$(call openroad,7_route,flow/scripts/detail_route.tcl)
 
 # The ECO stage repairs the hold misses and the design rule violations that
-# the extracted wires show, on the routed database, and routes every signal
-# wire again on its global route guides. With nothing to repair, it passes the
-# database on. The wires are extracted in a session of their own first.
+# the extracted wires show, on the routed database, and routes the nets of its
+# new, resized or moved cells and their neighbours among the kept wires. With
+# nothing to repair, it passes the database on. The wires are extracted in a
+# session of their own first. A route that stops at a pin without access
+# (DRT-1231) ends its session with the marker 7_eco_retry, and the stage runs
+# again in a new session, which also routes the nets near the pins listed in
+# 7_eco_access_pins; with the marker 7_eco_full_route it runs again and routes
+# every signal wire on its guides (flow/scripts/eco.tcl, PINS WITHOUT ACCESS).
+# Each session's log, output and run time go to files of its own.
+ECO_SESSIONS := 4
 $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 	$(call openroad,7_eco_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=7_route)
-	$(call openroad,7_eco,flow/scripts/eco.tcl)
+	@rm -f $(BUILD)/7_eco_access_pins $(BUILD)/7_eco_retry $(BUILD)/7_eco_full_route
+	@full=0; \
+	for session in $$(seq 1 $(ECO_SESSIONS)); do \
+	  name=7_eco$$(test $$session -eq 1 || echo _session$$session); \
+	  start=$$(date +%s); \
+	  echo "openroad flow/scripts/eco.tcl > $(BUILD)/logs/$$name.log"; \
+	  if ECO_FULL_ROUTE=$$full openroad -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/$$name.log \
+	      flow/scripts/eco.tcl > $(BUILD)/logs/$$name.out 2>&1; then \
+	    echo "$$name $$(($$(date +%s) - start)) s at $(THREADS) threads" > $(BUILD)/logs/$$name.runtime; \
+	    exit 0; \
+	  fi; \
+	  echo "$$name $$(($$(date +%s) - start)) s at $(THREADS) threads, stopped" > $(BUILD)/logs/$$name.runtime; \
+	  if test -f $(BUILD)/7_eco_full_route && test $$full -eq 0; then \
+	    full=1; \
+	  elif ! test -f $(BUILD)/7_eco_retry || test $$full -eq 1; then \
+	    tail -n 20 $(BUILD)/logs/$$name.out; exit 1; \
+	  fi; \
+	done; \
+	echo "the ECO stage did not finish in $(ECO_SESSIONS) sessions"; exit 1
 
 # The final stage fills the rows, writes the netlist, the GDS and the
 # parasitics.

@@ -255,6 +255,75 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# PINS WITHOUT ACCESS
+# The detailed router can stop at a pin that it finds no access to (DRT-1231),
+# also on a net that the stage did not touch. A second detailed_route in the
+# same session is no fresh route: the router keeps its own copy of the design
+# between routes (the second starts at pin access, without reading the
+# design). On the top of 30bd8d9 the second route gave the same violation
+# counts after its 0th and 1st iterations (1,195 and 408) whether or not every
+# net of the route lost its wires first, and the third left 382 violations
+# unchanged from its 8th iteration to its 64th, as the partition's third left
+# 1,403 in the release build of 6888b23. So a stopped route ends its session:
+# the stage writes the pin to 7_eco_access_pins and a marker, and the Makefile
+# runs the stage again in a new session, which repeats the same repairs and
+# also routes again every signal net with a pin within eco_access_reach of each
+# listed pin's cell in x and two rows in y, and the pin's own net.
+set access_file $build_dir/7_eco_access_pins
+set access_pins {}
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  set access_pins [lsearch -all -inline -not [split [read $channel] \n] ""]
+  close $channel
+}
+set access_nets 0
+foreach pin_name $access_pins {
+  set slash [string last / $pin_name]
+  set pin_inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$pin_inst eq "NULL"} {
+    close $report
+    error "7_eco_access_pins names $pin_name, whose cell is not in the design"
+  }
+  set iterm [$pin_inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set near_nets {}
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend near_nets [$iterm getNet]
+  }
+  set box [$pin_inst getBBox]
+  set access_reach [expr {round($eco_access_reach * $dbu)}]
+  set x0 [expr {[$box xMin] - $access_reach}]
+  set x1 [expr {[$box xMax] + $access_reach}]
+  set y0 [expr {[$box yMin] - 2 * $row_step}]
+  set y1 [expr {[$box yMax] + 2 * $row_step}]
+  foreach inst [$block getInsts] {
+    set near [$inst getBBox]
+    if {[$near xMax] <= $x0 || [$near xMin] >= $x1 || [$near yMax] <= $y0 || [$near yMin] >= $y1
+        || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        lappend near_nets $net
+      }
+    }
+  }
+  foreach net $near_nets {
+    if {![dict exists $route_nets [$net getName]]} {
+      dict set route_nets [$net getName] $net
+      incr access_nets
+    }
+  }
+}
+
+# A session after a stop with a pin list that has reached eco_access_retries,
+# or after a route among kept wires that left violations, routes every signal
+# wire (ECO_FULL_ROUTE=1), as does a level whose eco_keep_wires is 0.
+set full_route [expr {!$eco_keep_wires || ([info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) eq "1")}]
+foreach marker {7_eco_retry 7_eco_full_route} {
+  file delete $build_dir/$marker
+}
 dict for {name net} $route_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -264,26 +333,20 @@ set rerouted [dict size $route_nets]
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 check_placement -verbose
 global_connect
+if {$full_route} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
 
 # DETAILED ROUTE
-# The detailed router routes the destroyed nets among the kept wires. Where it
-# stops on a pin that it finds no access to (DRT-1231), every signal net with
-# a pin within eco_access_reach of that pin's cell in x and two rows in y, and
-# the pin's own net, lose their wires too and the route runs again, up to
-# eco_access_retries times. On the partition the router stopped so at a scan
-# enable pin whose own net was already routed again. If
-# it still stops, or leaves violations among the kept wires, every signal
-# wire is destroyed, and the router routes the whole level again on the kept
-# guides, as the stage did before it kept wires. A level whose
-# eco_keep_wires is 0 goes to that route at once.
-# A route that runs again after such a stop does not start afresh: the router
-# keeps its own copy of the design between routes in one session (the second
-# starts at pin access, without reading the design). On the top of 30bd8d9
-# the second route gave the same violation counts after its 0th and 1st
-# iterations (1,195 and 408) whether or not every net of the route lost its
-# wires first, and the third left 382 violations unchanged from its 8th
-# iteration to its 64th, as the partition's third left 1,403 in the release
-# build of 6888b23. Both levels therefore route every signal wire again.
+# Among kept wires the route runs at most eco_kept_route_iterations
+# iterations; one that leaves violations there gives way to the route of
+# every wire in a new session.
 proc route_violations {file} {
   if {![file exists $file]} {
     return 0
@@ -294,96 +357,53 @@ proc route_violations {file} {
   return $count
 }
 set drc_file $reports/7_eco_drc.rpt
-set kept_route_failure ""
-set access_retries 0
-if {!$eco_keep_wires} {
-  set kept_route_failure "eco_keep_wires is 0 at this level"
+file delete $drc_file
+puts $report "pins without access in earlier sessions  [llength $access_pins]\
+  [join $access_pins {, }]; the nets near them add  $access_nets"
+puts $report "route  [expr {$full_route ? {every signal wire, on its guides} : {among kept wires}}]"
+flush $report
+set iterations [expr {$full_route ? $route_iterations : $eco_kept_route_iterations}]
+set route_log ""
+if {[catch {tee -variable route_log [list detailed_route -output_drc $drc_file -droute_end_iter $iterations \
+    -verbose 1]} message]} {
+  if {$full_route} {
+    close $report
+    error "the route of every signal wire stopped ($message)"
+  }
+  if {![regexp {Pin (\S+) does not have access point} "$route_log\n$message" -> pin_name]} {
+    close $report
+    error "the detailed route stopped ($message), at no pin that its output names"
+  }
+  if {[llength $access_pins] < $eco_access_retries} {
+    set channel [open $access_file a]
+    puts $channel $pin_name
+    close $channel
+    set marker 7_eco_retry
+    puts $report "the detailed route stopped at $pin_name without access; the stage runs again in a new session"
+  } else {
+    set marker 7_eco_full_route
+    puts $report "the detailed route stopped at $pin_name without access, after [llength $access_pins] such\
+      stops; the stage runs again in a new session and routes every signal wire"
+  }
+  close $report
+  close [open $build_dir/$marker w]
+  error "the detailed route stopped at $pin_name without access; the Makefile runs the stage again ($marker)"
 }
-while {$eco_keep_wires} {
-  file delete $drc_file
-  # The error names the pin only in the router's output, which tee keeps.
-  set route_log ""
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $drc_file -droute_end_iter $route_iterations \
-      -verbose 1]} message]} {
-    if {![design_is_routed] || [route_violations $drc_file] > 0} {
-      set kept_route_failure "the detailed route left [route_violations $drc_file] violations or unrouted nets"
-    }
-    break
-  }
-  # A pin without access: every signal net with a pin near it, and its own
-  # net, lose their wires too, and the route runs again.
-  set pin_inst "NULL"
-  set pin_net "NULL"
-  if {[regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    set slash [string last / $pin_name]
-    set pin_inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$pin_inst ne "NULL"} {
-      set iterm [$pin_inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-      if {$iterm ne "NULL"} {
-        set pin_net [$iterm getNet]
-      }
-    }
-  }
-  set added_nets [dict create]
-  if {$pin_net ne "NULL" && ![dict exists $route_nets [$pin_net getName]]} {
-    dict set added_nets [$pin_net getName] $pin_net
-  }
-  if {$pin_inst ne "NULL"} {
-    set box [$pin_inst getBBox]
-    set access_reach [expr {round($eco_access_reach * $dbu)}]
-    set x0 [expr {[$box xMin] - $access_reach}]
-    set x1 [expr {[$box xMax] + $access_reach}]
-    set y0 [expr {[$box yMin] - 2 * $row_step}]
-    set y1 [expr {[$box yMax] + 2 * $row_step}]
-    foreach inst [$block getInsts] {
-      set near [$inst getBBox]
-      if {[$near xMax] <= $x0 || [$near xMin] >= $x1 || [$near yMax] <= $y0 || [$near yMin] >= $y1
-          || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
-            && ![dict exists $route_nets [$net getName]]} {
-          dict set added_nets [$net getName] $net
-        }
-      }
-    }
-  }
-  if {[dict size $added_nets] == 0 || [incr access_retries] > $eco_access_retries} {
-    set kept_route_failure "the detailed route stopped ($message)"
-    break
-  }
-  puts $report "the detailed route stopped at $pin_name without access; [dict size $added_nets] nets near it\
-    are routed again too"
-  flush $report
-  dict for {name net} $added_nets {
-    dict set route_nets $name $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set rerouted [dict size $route_nets]
-if {$kept_route_failure ne ""} {
-  puts $report "no route among the kept wires: $kept_route_failure; every signal wire is routed again on its guides"
+set violations [route_violations $drc_file]
+if {!$full_route && ($violations > 0 || ![design_is_routed])} {
   if {[file exists $drc_file]} {
     file rename -force $drc_file $reports/7_eco_kept_wires_drc.rpt
   }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  detailed_route -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1
+  puts $report "the route among kept wires left $violations violations after $iterations iterations\
+    ([expr {[design_is_routed] ? {all nets routed} : {nets unrouted}}]); the stage runs again in a new session\
+    and routes every signal wire"
+  close $report
+  close [open $build_dir/7_eco_full_route w]
+  error "the route among kept wires left $violations violations; the Makefile runs the stage again (7_eco_full_route)"
 }
-set violations [route_violations $drc_file]
 puts $report "nets with changed pins  $changed"
 puts $report "cells new, resized or moved  [dict size $edited_cells]"
 puts $report "cells beside them  $neighbour_cells, whose nets add  $neighbour_nets"
-puts $report "routes stopped at a pin without access  $access_retries"
 puts $report "nets routed again  $rerouted"
 puts $report "detailed route violations  $violations"
 if {$violations > 0} {

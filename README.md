@@ -118,10 +118,16 @@ whole-run verdict rule a run that ends with SIGNOFF OPEN
 
 Each stage runs on its own. The `eco` stage repairs slew and capacitance
 by resizing drivers, and hold by delay cells, on the routed database with
-the wires extracted in a session of their own, and then routes every
-signal wire again on its global route guides; it passes the database on
-when nothing is over its limits, and stops on a net over the fanout limit,
-which resizing does not mend. Every level's constraints set the design rules
+the wires extracted in a session of their own, and then routes the nets of
+its new, resized or moved cells and their neighbours among the kept wires.
+A route that stops at a pin without access (DRT-1231) ends its session, and
+make runs the stage again in a new one, which also routes the nets near the
+pins listed in `7_eco_access_pins`; after two such stops, or violations
+among the kept wires, a last session routes every signal wire again on its
+global route guides. Each session has its own log (`7_eco`,
+`7_eco_session2`, ...). The stage passes the database on when nothing is
+over its limits, and stops on a net over the fanout limit, which resizing
+does not mend. Every level's constraints set the design rules
 (a slew limit of 320 ps and a fanout limit of 80) over the whole design
 (specification, Design rules).
 `make signoff` builds both levels and the ECO revision to GDS from a clean
