@@ -156,3 +156,59 @@ registers, as before), and its clock tree stage then stopped in the
 unrouted trees, shorter than in the final views, so the top's ``clk_core``
 registers are balanced early. The stage has not run on final views of this
 RTL yet.
+
+Partition route and the ECO stage among kept wires
+--------------------------------------------------
+
+The detailed route of a005f64 ran again from its global route database at
+eight threads and ended clean after 12,338 s (``logs/7_route.runtime``).
+The router's counts after each iteration (DRT-0199):
+
+=========  ==================  ==========
+Iteration  Kind                Violations
+=========  ==================  ==========
+0          optimization        17,524
+1          optimization        2,903
+2          optimization        2,091
+3          optimization        56
+4          guides tiles        6
+5          guides tiles        6
+6          stubborn tiles      0
+=========  ==================  ==========
+
+Iterations 1 and 2 took about 50 minutes each, and the six violations of
+iterations 4 and 5 (one M1, two M3, one M4 and one M5 metal spacing, one V4
+cut spacing) took the stubborn iteration about 30 minutes. The stage's report
+on global route parasitics reads setup +17.47 ps and hold +8.00 ps, 44,330
+cells, 56% utilization.
+
+The ECO stage then read the extracted wires at setup +57.04 ps and hold
++2.82 ps, under the partition's 3 ps margin, found no pin over the electrical
+limits, and put 2 delay cells ahead of the two hold endpoints in one pass.
+As the stage stood, it then destroyed every signal wire and routed the
+partition again on its guides. In the Release 1.0 build that took 5,100 s
+against the detailed route's 4,738 s (run records, Release 1.0 build), so
+here it would have taken about as long as the route above, for two cells, and
+it could not end within this session. It was stopped and the stage changed:
+it now routes the nets of its new, resized or moved cells and of their
+neighbours among the kept wires, and a stop at a pin without access ends the
+session, so that make runs the stage again in a new one, which repeats the
+same repairs and also routes the nets near the pins that the earlier
+sessions listed. After two such stops, or with violations left among the
+kept wires after 16 iterations, a last session routes every wire on the
+guides. This is the retry that the same-session routes of the Release 1.1
+work never had: there the router kept its own copy of the design between
+routes.
+
+On this partition the first session (``logs/7_eco.out``) stopped 24 minutes
+into its route, in iteration 0::
+
+  [ERROR DRT-1231] Pin u_regs/g_lane\[3\].g_counter\[5\].u_counter/count\[17\]$_SDFFE_PP0N_/SE does not have access point
+
+The second session (``logs/7_eco_session2.out``) routed again the 124 signal
+nets with a pin within 5 um in x and two rows of that flop, its scan enable
+net among them, and passed the pin. Its iteration 0 ended with 1,533
+violations after about 35 minutes, and iteration 1 stood at 1,320 after 30
+more. A route among kept wires still visits every tile in each iteration, so
+it is no faster per iteration than the route of every wire; it gains only in
+the number of iterations.

@@ -234,6 +234,16 @@ FF.
      - not run
      - 44,330
      - 8,823 core
+   * - `Injection and reset mends`_
+     - lane_quad
+     - detailed route of a005f64, the flow's figures on global route parasitics; 0 router violations
+     - +17.5
+     - 0
+     - +8.00
+     - 0
+     - not run
+     - 44,330
+     - 8,823 core
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst

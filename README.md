@@ -211,9 +211,12 @@ figures above is its own. Open:
   Collisions). Every case of these passes in the bench, in both revisions,
   and fails on the RTL before the mends (run records, Injection and reset
   mends). The partition's layout of cd7ae0c reached detailed routing and was
-  stopped for the mend after it; the layout of the current RTL had reached
-  its partition's routing at this commit. `make signoff` then runs the whole
-  sign-off with `--record`, and again with `--release` on the same build.
+  stopped for the mend after it. The partition of the current RTL has routed
+  clean (12,338 s at eight threads), and its ECO stage was routing when the
+  session that ran it ended (run records, Injection and reset mends). Its
+  final stage and views, the top and the ECO revision follow. `make signoff`
+  then runs the whole sign-off with `--record`, and again with `--release` on
+  the same build.
 - The design rule limits (a slew limit of 320 ps and a fanout limit of 80 in
   every level's constraints) also wait for that build. Two candidate builds
   of the earlier RTL closed them at the top (sign-off's `clocks`, `slack` and
@@ -221,12 +224,13 @@ figures above is its own. Open:
   sign-off with `--record` (run records, Release 1.1 work). The ECO
   revision's rounds now route every wire again in a new session when the
   router finds a pin without access (DRT-1231); that path has not run yet.
-- Kept wires. Neither level's ECO stage routes among kept wires any more:
-  both route every signal wire again on their guides. Among kept wires the
-  router stopped at pins without access (DRT-1231) on the partition and on
-  the top, and a route run again in the same session is no fresh route,
-  since the router keeps its own copy of the design between routes (run
-  records, Release 1.1 work). A retry in a new session is untried there.
+- Kept wires. Both levels' ECO stages route their own nets among kept wires
+  again, and a stop at a pin without access (DRT-1231) now ends the session,
+  so that make runs the stage again in a new one (Use). Routed again in the
+  same session, the router kept its own copy of the design and left
+  violations (run records, Release 1.1 work). On the partition of the current
+  RTL the second session passed the pin where the first stopped; no stage has
+  finished this way yet.
 - On the earlier RTL's partition 11 pins of one 63-load net stayed between
   the ECO stage's 288 ps and the constraints' 320 ps after its driver was
   resized to BUFx24.
