@@ -146,15 +146,17 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route
 	$(call openroad,7_route,flow/scripts/detail_route.tcl)
 
 # The ECO stage repairs the hold misses and the design rule violations that
-# the extracted wires show, on the routed database, and routes the nets of its
-# new, resized or moved cells and their neighbours among the kept wires. With
-# nothing to repair, it passes the database on. The wires are extracted in a
-# session of their own first. A route that stops at a pin without access
-# (DRT-1231) ends its session with the marker 7_eco_retry, and the stage runs
-# again in a new session, which also routes the nets near the pins listed in
-# 7_eco_access_pins; with the marker 7_eco_full_route it runs again and routes
-# every signal wire on its guides (flow/scripts/eco.tcl, PINS WITHOUT ACCESS).
-# Each session's log, output and run time go to files of its own.
+# the extracted wires show, on the routed database, and routes every signal
+# wire again on its global route guides. With nothing to repair, it passes the
+# database on. The wires are extracted in a session of their own first. A
+# level whose eco_keep_wires is 1 routes only the nets of the new, resized or
+# moved cells and their neighbours among the kept wires: a route that stops
+# at a pin without access (DRT-1231) then ends its session with the marker
+# 7_eco_retry, and the stage runs again in a new session, which also routes
+# the nets near the pins listed in 7_eco_access_pins; with the marker
+# 7_eco_full_route it runs again and routes every signal wire on its guides
+# (flow/scripts/eco.tcl, PINS WITHOUT ACCESS). Each session's log, output and
+# run time go to files of its own.
 ECO_SESSIONS := 4
 $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 	$(call openroad,7_eco_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=7_route)

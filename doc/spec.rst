@@ -684,12 +684,8 @@ so each level keeps a margin that the first full pass measured. The ECO stage
 then repairs what is left on the routed database with extracted wires. It
 gives each driver of a net over the slew, capacitance or fanout limits the
 next larger cell of its kind, puts a delay cell ahead of each endpoint below
-its hold margin, and routes the nets of its new, resized or moved cells and
-of their neighbours again among the kept wires. A route that stops at a pin
-without access ends its session, and the stage runs again in a new one that
-also routes the nets near that pin. After two such stops, or where the route
-among kept wires leaves violations, the stage runs once more and routes
-every signal wire again on its global route guides.
+its hold margin, and routes every signal wire again on its global route
+guides.
 
 =======================  ===========  ===========  ===================================================
 Margin                   lane_quad    alavus_xbar  Derivation

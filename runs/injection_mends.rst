@@ -208,7 +208,23 @@ into its route, in iteration 0::
 The second session (``logs/7_eco_session2.out``) routed again the 124 signal
 nets with a pin within 5 um in x and two rows of that flop, its scan enable
 net among them, and passed the pin. Its iteration 0 ended with 1,533
-violations after about 35 minutes, and iteration 1 stood at 1,320 after 30
-more. A route among kept wires still visits every tile in each iteration, so
-it is no faster per iteration than the route of every wire; it gains only in
-the number of iterations.
+violations after about 35 minutes, and iteration 1 (about 40 minutes) ended
+with 1,177. The router's counts by layer (DRT-0199)::
+
+  iteration 0   M1 metal spacing 461, M2 metal spacing 701, M2 short 52,
+                M3 short 78, M4 short 13, M3 EOL 11, M2 EOL 8, V3 cut 10, ...
+  iteration 1   M1 metal spacing 461, M2 metal spacing 695, M3 3 each of
+                spacing, recheck and short, V3 cut 1, M2 EOL 1, M2 recheck 1
+
+The shorts went, but the 461 M1 and about 700 M2 spacing violations did not
+move. The router draws no M1 wire on this partition (0 um after the first
+route), and a handful of rerouted nets cannot make 461 M1 violations, so
+they come from the kept wires as the new session reads them. Why is not
+known. The Release 1.1 work saw the same kind among the ECO revision's kept
+wires (313 of 382 violations M1 and M2 spacing). A route among kept wires
+also visits every tile in each iteration, so it was no faster per iteration
+than the route of every wire. Both levels' settings therefore keep
+``eco_keep_wires`` at 0: the stage routes every wire again, and the
+new-session retry stays in the stage for a level that sets it to 1. The run
+ended with the session, in iteration 2, and the ECO stage of this partition
+starts again from its routed database.

@@ -80,7 +80,7 @@ set eco_cell_delay 45               ;# ps of one HB1xp67 at SS with a light load
 set eco_hold_passes 6
 set eco_slew_limit 288            ;# ps, 10% under the cells' 320: sign-off read the ECO's slews to 0.1 ps
 set eco_electrical_passes 4
-set eco_keep_wires 1             ;# 1: the nets of new, resized or moved cells route among kept wires, and a stop at a pin without access (DRT-1231) ends the session; in one session the routes after two such stops kept 382 violations
+set eco_keep_wires 0             ;# 0: every signal wire is routed again on its guides; among kept wires the router stopped twice at pins without access (DRT-1231), and its routes after those stops in the same session kept 382 violations; 1: the nets of new, resized or moved cells route among kept wires, with a new session after a pin without access
 set eco_kept_route_iterations 16 ;# detailed route iterations among kept wires before the route of every wire
 set eco_neighbour_reach 2.0        ;# um in x around a new, resized or moved cell whose neighbours' nets are routed again
 set eco_access_retries 2          ;# new sessions routing among kept wires after pins without access (DRT-1231)

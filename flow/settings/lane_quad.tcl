@@ -69,14 +69,14 @@ set eco_cell_delay 45               ;# ps of one HB1xp67 at SS with a light load
 set eco_hold_passes 6
 set eco_slew_limit 288            ;# ps, 10% under the cells' 320: sign-off read the ECO's slews to 0.1 ps
 set eco_electrical_passes 4
-# In the release 1.1 build of the partition the router stopped twice at scan
-# enable pins (DRT-1231) and, routing again in the same session, left 1,403
-# violations among the kept wires after 64 iterations (run records, Release
-# 1.1 work, Release build). A stop now ends the session, and the stage runs
-# again in a new one. Routing every wire again takes about as long as the
-# first detailed route, 12,338 s for the partition of a005f64 (run records,
-# Injection and reset mends).
-set eco_keep_wires 1             ;# 1: the nets of new, resized or moved cells route among kept wires; 0: every signal wire is routed again on its guides
+# Kept wires do not route here. In the release 1.1 build of the partition the
+# router stopped twice at scan enable pins (DRT-1231) and, routing again in the
+# same session, left 1,403 violations among the kept wires after 64
+# iterations (run records, Release 1.1 work, Release build). On the partition
+# of a005f64 a new session passed such a stop, but its route among kept wires
+# read 1,533 violations after iteration 0 and 1,177 after iteration 1, 461 of
+# them M1 spacing both times (run records, Injection and reset mends).
+set eco_keep_wires 0             ;# 0: every signal wire is routed again on its guides; 1: the nets of new, resized or moved cells route among kept wires, with a new session after a pin without access
 set eco_kept_route_iterations 16 ;# detailed route iterations among kept wires before the route of every wire
 set eco_neighbour_reach 2.0        ;# um in x around a new, resized or moved cell whose neighbours' nets are routed again
 set eco_access_retries 2          ;# new sessions routing among kept wires after pins without access (DRT-1231)

@@ -118,16 +118,17 @@ whole-run verdict rule a run that ends with SIGNOFF OPEN
 
 Each stage runs on its own. The `eco` stage repairs slew and capacitance
 by resizing drivers, and hold by delay cells, on the routed database with
-the wires extracted in a session of their own, and then routes the nets of
-its new, resized or moved cells and their neighbours among the kept wires.
-A route that stops at a pin without access (DRT-1231) ends its session, and
-make runs the stage again in a new one, which also routes the nets near the
-pins listed in `7_eco_access_pins`; after two such stops, or violations
-among the kept wires, a last session routes every signal wire again on its
-global route guides. Each session has its own log (`7_eco`,
-`7_eco_session2`, ...). The stage passes the database on when nothing is
-over its limits, and stops on a net over the fanout limit, which resizing
-does not mend. Every level's constraints set the design rules
+the wires extracted in a session of their own, and then routes every
+signal wire again on its global route guides. A level's settings can have it
+route only the nets of its new, resized or moved cells and their neighbours
+among the kept wires instead (`eco_keep_wires`); neither level does (Open,
+Kept wires). Then a route that stops at a pin without access (DRT-1231) ends
+its session, and make runs the stage again in a new one, which also routes
+the nets near the pins listed in `7_eco_access_pins`; after two such stops,
+or violations left among the kept wires, a last session routes every wire.
+Each session has its own log (`7_eco`, `7_eco_session2`, ...). The stage
+passes the database on when nothing is over its limits, and stops on a net
+over the fanout limit, which resizing does not mend. Every level's constraints set the design rules
 (a slew limit of 320 ps and a fanout limit of 80) over the whole design
 (specification, Design rules).
 `make signoff` builds both levels and the ECO revision to GDS from a clean
@@ -224,13 +225,17 @@ figures above is its own. Open:
   sign-off with `--record` (run records, Release 1.1 work). The ECO
   revision's rounds now route every wire again in a new session when the
   router finds a pin without access (DRT-1231); that path has not run yet.
-- Kept wires. Both levels' ECO stages route their own nets among kept wires
-  again, and a stop at a pin without access (DRT-1231) now ends the session,
-  so that make runs the stage again in a new one (Use). Routed again in the
-  same session, the router kept its own copy of the design and left
-  violations (run records, Release 1.1 work). On the partition of the current
-  RTL the second session passed the pin where the first stopped; no stage has
-  finished this way yet.
+- Kept wires. Neither level's ECO stage routes among kept wires: both route
+  every signal wire again on their guides, which on the partition takes about
+  as long as its detailed route. Among kept wires the router stopped at pins
+  without access (DRT-1231), and routed again in the same session it left
+  violations (run records, Release 1.1 work). The stage can now run again in
+  a new session after such a stop (Use). On the partition of the current RTL
+  the new session passed the pin where the first stopped, but its route among
+  kept wires read 1,533 violations after iteration 0 and 1,177 after
+  iteration 1, 461 of them M1 spacing both times, and M1 carries no routed
+  wire there; it was stopped there (run records, Injection and reset mends).
+  Why the kept wires read so is not known.
 - On the earlier RTL's partition 11 pins of one 63-load net stayed between
   the ECO stage's 288 ps and the constraints' 320 ps after its driver was
   resized to BUFx24.
