@@ -358,8 +358,11 @@ proc route_violations {file} {
 }
 set drc_file $reports/7_eco_drc.rpt
 file delete $drc_file
-puts $report "pins without access in earlier sessions  [llength $access_pins]\
-  [join $access_pins {, }]; the nets near them add  $access_nets"
+puts $report "pins without access in earlier sessions  [llength $access_pins]"
+foreach pin_name $access_pins {
+  puts $report "  $pin_name"
+}
+puts $report "nets near them  $access_nets"
 puts $report "route  [expr {$full_route ? {every signal wire, on its guides} : {among kept wires}}]"
 flush $report
 set iterations [expr {$full_route ? $route_iterations : $eco_kept_route_iterations}]
