@@ -232,6 +232,7 @@ for {set step 0} {$step < $balance_steps} {incr step} {
   set gap [expr {($partitions - $registers) * 1e12 + $balance_offset}]
   puts $report [format "step %2d  partition registers %6.1f ps  top registers %6.1f ps  gap with offset %6.1f ps" \
     $step [expr {$partitions * 1e12}] [expr {$registers * 1e12}] $gap]
+  flush $report
   if {abs($gap) < $balance_tolerance} {
     break
   }
@@ -246,13 +247,20 @@ for {set step 0} {$step < $balance_steps} {incr step} {
   }
 }
 if {abs($gap) >= $balance_tolerance} {
+  close $report
   error [format "the top's registers stay %.1f ps from the partitions' after %d delay buffers" $gap $balance_steps]
 }
 
 # clk_axi starts some 400 ps ahead, so each step adds nine tenths of the
 # buffers that the last step's delay per buffer says the gap holds. A long
-# chain's buffers come out slower than the first one.
+# chain's buffers come out slower than the first one: on the top of a005f64,
+# with the partition's routed views, 18 buffers that the first one's 18.1 ps
+# gave for a gap of 370.6 ps added 404.4 ps, and clk_axi came 33.8 ps after
+# clk_core. A step that finds clk_axi late takes the last buffers of the
+# chain out again, as many as the last step's delay per buffer says the gap
+# holds.
 set axi_feed $axi_net
+set axi_delays {}
 set buffer_delay 0
 for {set step 0} {$step < $balance_steps} {incr step} {
   estimate_parasitics -placement
@@ -261,25 +269,50 @@ for {set step 0} {$step < $balance_steps} {incr step} {
   set axi [mean_clock_arrival clk_axi $balance_corner]
   set gap [expr {$core - $axi}]
   if {$step > 0} {
-    set buffer_delay [expr {($axi - $previous_axi) / $count}]
+    set buffer_delay [expr {($axi - $previous_axi) / $added}]
   }
-  puts $report [format "step %2d  clk_core registers %6.1f ps  clk_axi registers %6.1f ps  gap %6.1f ps" \
-    $step $core $axi $gap]
+  puts $report [format "step %2d  clk_core registers %6.1f ps  clk_axi registers %6.1f ps  gap %6.1f ps  delay buffers %d" \
+    $step $core $axi $gap [llength $axi_delays]]
+  flush $report
   if {abs($gap) < $balance_tolerance} {
     break
   }
   if {$gap < 0} {
-    error [format "clk_axi reaches its registers %.1f ps after clk_core" [expr {-$gap}]]
-  }
-  set count [expr {$buffer_delay > 0 ? max(1, int(0.9 * $gap / $buffer_delay)) : 1}]
-  for {set index 0} {$index < $count} {incr index} {
-    set loads [lmap iterm [$axi_feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-    set axi_feed [delay_ahead clk_axi_delay_${step}_$index $axi_feed $loads]
+    if {[llength $axi_delays] == 0 || $buffer_delay <= 0} {
+      close $report
+      error [format "clk_axi reaches its registers %.1f ps after clk_core" [expr {-$gap}]]
+    }
+    set count [expr {min([llength $axi_delays], max(1, round(-$gap / $buffer_delay)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [lindex $axi_delays end]
+      set axi_delays [lrange $axi_delays 0 end-1]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set axi_feed $input
+    }
+    set added [expr {-$count}]
+  } else {
+    set count [expr {$buffer_delay > 0 ? max(1, int(0.9 * $gap / $buffer_delay)) : 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      set loads [lmap iterm [$axi_feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+      set axi_feed [delay_ahead clk_axi_delay_${step}_$index $axi_feed $loads]
+      lappend axi_delays [$block findInst clk_axi_delay_${step}_$index]
+    }
+    set added $count
   }
   set previous_axi $axi
 }
 if {abs($gap) >= $balance_tolerance} {
-  error [format "clk_axi stays %.1f ps ahead of clk_core after %d delay buffers" $gap $balance_steps]
+  close $report
+  error [format "clk_axi stays %.1f ps from clk_core after %d steps" $gap $balance_steps]
 }
 close $report
 
