@@ -152,10 +152,9 @@ The top was built early from the partition's clock tree views, at four
 threads. It placed with +46.6 ps (``rst_core_n`` into the slave's ready
 registers, as before), and its clock tree stage then stopped in the
 ``clk_axi`` balance: ``clk_axi`` reached its registers 22.0 ps after
-``clk_core``. With the clock tree views the partitions' latency is that of
-unrouted trees, shorter than in the final views, so the top's ``clk_core``
-registers are balanced early. The stage has not run on final views of this
-RTL yet.
+``clk_core``. It was taken then for an effect of the clock tree views, whose
+partition latency is that of unrouted trees; the next section shows that it
+was not.
 
 Partition route and the ECO stage among kept wires
 --------------------------------------------------
@@ -228,3 +227,34 @@ than the route of every wire. Both levels' settings therefore keep
 new-session retry stays in the stage for a level that sets it to 1. The run
 ended with the session, in iteration 2, and the ECO stage of this partition
 starts again from its routed database.
+
+Top clock tree balance
+----------------------
+
+The top was built early again, at four threads, from views of the routed
+partition (``PARTITION_SOURCE=7_route``, build folder
+``alavus_xbar_7_route``), while the partition's ECO stage ran. Its clock
+tree stage stopped as before, with ``clk_axi`` 33.8 ps after ``clk_core``.
+The stage's balance report, written step by step from 07d218a:
+
+======  ===============================================  ============
+Step    Arrivals at SS                                   Gap
+======  ===============================================  ============
+0       partition registers 487.0, top registers 394.8   +77.1 ps
+3       partition registers 487.0, top registers 462.4   +9.6 ps
+0       ``clk_core`` registers 462.4, ``clk_axi`` 73.7   +388.7 ps
+1       ``clk_axi`` 91.8, 1 delay buffer                 +370.6 ps
+2       ``clk_axi`` 496.2, 19 delay buffers              -33.8 ps
+======  ===============================================  ============
+
+The partition's latency in its slow view is 248.8 ps. The ``clk_axi`` step
+adds nine tenths of the buffers that the last step's delay per buffer says
+the gap holds: the first buffer gave 18.1 ps, so 18 more went in for
+370.6 ps, and they added 404.4 ps, 22.5 ps each, since a long chain's
+buffers come out slower than the first. With the clock tree views of the
+earlier build the same step overshot by 22.0 ps. From 07d218a a step that
+finds ``clk_axi`` late takes the chain's last buffers out again, as many as
+the last step's delay per buffer says the gap holds. On the same placed top
+step 2 took 2 of the 19 out, step 3 read +11.6 ps, inside the 12 ps
+tolerance, and the stage went on. Its report on estimated wires: setup +37.29 ps, hold
++19.72 ps.
