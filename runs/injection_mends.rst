@@ -258,3 +258,43 @@ the last step's delay per buffer says the gap holds. On the same placed top
 step 2 took 2 of the 19 out, step 3 read +11.6 ps, inside the 12 ps
 tolerance, and the stage went on. Its report on estimated wires: setup +37.29 ps, hold
 +19.72 ps.
+
+Partition ECO stage, finishing and views
+----------------------------------------
+
+The partition's ECO stage of a005f64 ran again from its routed database at
+eight threads (``make final views DESIGN=lane_quad THREADS=8``), with
+``eco_keep_wires`` at 0. On the extracted wires it read setup +57.04 ps and
+hold +2.82 ps, as before, found no pin over the electrical limits and put 2
+delay cells in, in one pass (``reports/7_eco.rpt``). It then routed all
+44,142 signal nets again on their guides, in 12,295 s
+(``logs/7_eco.runtime``), against the first route's 12,338 s:
+
+=========  ==================  ==========
+Iteration  Kind                Violations
+=========  ==================  ==========
+0          optimization        17,877
+1          optimization        3,009
+2          optimization        2,036
+3          optimization        97
+4          guides tiles        12
+5          guides tiles        9
+6          stubborn tiles      0
+=========  ==================  ==========
+
+The nine violations before the stubborn iteration were one M2 end of line
+and one metal spacing each on M1, M3 and M4 among them. On its own
+extracted wires the stage then read setup +54.46 ps and hold +1.74 ps: the
+route of every wire moved the hold endpoints by about 1 ps against the
+routed database, and the stage does not extract again to repair a second
+time. Hold stays positive, under the stage's 3 ps margin.
+
+The final stage (378 s) and the four views (13, 95, 95 and 90 s, each corner
+in a session of its own) followed. The final stage's report: setup
++54.46 ps, hold +1.74 ps, 44,332 cells, 56% utilization, 1,902 clock
+buffers, Vt mix 93.1% L, 6.2% R and 0.8% SL of the cells, and 61.3 mW in
+the stage's own estimate at the slow corner with a flat input activity of
+0.2, which is not sign-off's workload figure (``reports/8_final_*.rpt``).
+
+.. image:: images/lane_quad_a005f64_final.png
+   :width: 100%

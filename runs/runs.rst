@@ -244,6 +244,16 @@ FF.
      - not run
      - 44,330
      - 8,823 core
+   * - `Injection and reset mends`_
+     - lane_quad
+     - finished database of a005f64 after the ECO stage (2 delay cells, every wire routed again), the flow's figures on its extracted wires; 0 router violations
+     - +54.5
+     - 0
+     - +1.74
+     - 0
+     - not run
+     - 44,332
+     - 8,823 core
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst
