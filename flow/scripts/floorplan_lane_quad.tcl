@@ -13,13 +13,18 @@ foreach inst [$block getInsts] {
 set placed_area [expr {$cell_area * (1 + $placement_growth) + $memory_area}]
 set core_area [expr {$placed_area / $target_utilization}]
 
-# The core lies core_margin inside a die aspect_ratio times as wide as high, so
-# (r h - 2 m) (h - 2 m) = core area, solved here for the die height h.
+# The outline is fixed at RTL freeze (die_size). The core lies core_margin
+# inside it. The die height that this netlist alone would call for, at
+# aspect_ratio with its core at target_utilization, is reported beside it:
+# (r h - 2 m) (h - 2 m) = core area, solved for h.
 set r $aspect_ratio
 set m $core_margin
 set exact_height [expr {(2 * $m * ($r + 1) + sqrt(4 * $m ** 2 * ($r + 1) ** 2 - 4 * $r * (4 * $m ** 2 - $core_area))) / (2 * $r)}]
-set die_height [snap_up $exact_height [expr {2 * $row_height}]]
-set die_width [snap_up [expr {$r * $die_height}] $site_width]
+lassign $die_size die_width die_height
+if {abs($die_height / (2 * $row_height) - round($die_height / (2 * $row_height))) > 1e-6
+    || abs($die_width / $site_width - round($die_width / $site_width)) > 1e-6} {
+  error "die_size $die_size is not on two rows in height and on the site in width"
+}
 set core_box [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
@@ -34,10 +39,12 @@ puts $report [format "memories                            %10.1f um2" $memory_ar
 puts $report [format "placed area estimate                %10.1f um2" $placed_area]
 puts $report [format "target utilization                  %10.1f %%" [expr {100 * $target_utilization}]]
 puts $report [format "core area needed                    %10.1f um2" $core_area]
-puts $report [format "die height, exact and on two rows   %10.3f %10.3f um" $exact_height $die_height]
-puts $report [format "die width                           %10.3f um" $die_width]
+puts $report [format "die height that the netlist needs   %10.3f um" $exact_height]
+puts $report [format "die, fixed                          %.3f x %.3f um" $die_width $die_height]
 puts $report [format "core                                %.3f %.3f %.3f %.3f um" {*}$core_box]
-puts $report [format "core area                           %10.1f um2" [expr {($die_width - 2 * $m) * ($die_height - 2 * $m)}]]
+set fixed_core_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m)}]
+puts $report [format "core area                           %10.1f um2" $fixed_core_area]
+puts $report [format "utilization of the placed estimate  %10.1f %%" [expr {100 * $placed_area / $fixed_core_area}]]
 close $report
 
 # LANE COLUMNS

@@ -7,6 +7,7 @@ set timing_corners {slow}
 set hardened_blocks {}
 
 # FLOORPLAN
+set die_size {180.36 90.18}       ;# um, the outline fixed at RTL freeze (specification, Outlines)
 set aspect_ratio 2.0
 set target_utilization 0.53
 set placement_growth 0.03         ;# repair buffers and resizing after the scan swap
@@ -46,7 +47,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set memory_clock_pin clk
 set memory_clock_lead 0             ;# levels of the register tree above the nearest leaf
 set setup_margin 15              ;# ps at SS: the partition lost 13 ps from the tree to sign-off
-set hold_margin 8                 ;# ps at FF: extracted wires read up to 6 ps worse than global route
+set hold_margin 12                ;# ps at FF: on a005f64 the extracted route read 5.2 ps under global route, and the ECO stage routes every wire again below 3 ps
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2}
