@@ -532,7 +532,11 @@ The RTL is frozen at commit 1348e2a, and both outlines are fixed with it. The
 first full pass to GDS called for no RTL change. At freeze the placed
 partition holds 8,445 um2 of cells and SRAMs in its 15,685 um2 core, which is
 53.8%, and the four channels between partitions are 10.15 um wide (run
-records, First full pass). The outline stays as derived above. With its
+records, First full pass). The outline stays as derived above, and the flow holds it fixed in the
+partition's settings rather than deriving it again from each netlist: the
+injection and reset mends add 52 um2 of cells, and the derivation would then
+take the next row pair (181.44 x 90.72 um). In the fixed core the mended
+netlist's placed estimate is 53.1% (run records, Injection and reset mends). With its
 tree, hold cells and repair buffers, and without fill and decaps, the
 finished partition stood at 53.6% of the core less its SRAMs at the second
 full pass, when scan chains crossed between clock leaves at almost every

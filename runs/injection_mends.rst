@@ -298,3 +298,49 @@ the stage's own estimate at the slow corner with a flat input activity of
 
 .. image:: images/lane_quad_a005f64_final.png
    :width: 100%
+
+Partition sign-off and the outline
+----------------------------------
+
+``make -f flow/signoff.mk signoff-whole-lane_quad SIGNOFF_CORES=3`` ran the
+whole sign-off on that finished partition, beside the top's build, in
+3,848 s (runs/reports, lane_quad a005f64 signoff). It ended in SIGNOFF
+FAIL: 28 checks passed, and ``goals`` failed on the outline alone::
+
+  FAIL  goals        0 of 1 items passed, 0 s
+          fail die_area_um2: 16460 (at most 16265)
+
+Its figures: setup +54.465 ps at SS and hold +1.736 ps at FF in ``func``
+(hold +15.4 ps at SS), 44,332 placed cells, 55.6% utilization, 282,562 um
+of wire, 0 router and DRC violations (20,455 markers in the 15 rules that
+stock blocks break too, on 38 of 190 windows), 37.05 mW on the workload,
+0.27% static drop, clock latency 244.1 ps at SS and clock skew 44.1 ps. The bench
+passed 15 of 15 items with 1.0 dword per cycle and 22 cycles of latency,
+coverage 100% of lines and 99.5% of branches, mutants 29 of 30 (the long
+event counter's survivor, as before) and 20 of 20.
+
+The flow derived the partition's outline from the synthesized cell area.
+The mends add cells (6,632.3 um2 after the scan swap, against 6,580 at RTL
+freeze), so the die height that the netlist called for, 90.278 um, passed
+the frozen 90.18 um and took the next row pair: 181.44 x 90.72 um, or
+16,460 um2 against the specification's 16,265. The top's outline follows the
+partition's, so the top's floorplan came out at 412.992 x 275.400 um, over
+its 112,700 um2 too. From 38b1831 the partition's settings hold the outline
+fixed at RTL freeze (``die_size``, 180.36 x 90.18 um), and the floorplan
+reports what the netlist alone would call for beside it. On the synthesized
+netlist of a005f64 the fixed core of 15,685.2 um2 holds the placed estimate
+of 8,331.5 um2 at 53.1%. With that partition the top's own derivation gives
+its frozen 410.832 x 274.32 um again.
+
+The layouts above are therefore not sign-off candidates. The top's build
+from the final views of that partition (clock tree balance 231.7 ps of
+partition latency, +9.2 ps and then ``clk_axi`` at -5.1 ps, inside the
+tolerance; global route setup +34.43 ps, hold +20.03 ps, 0 overflow) was
+stopped in its detailed route, and the early top's ECO stage with it. The
+partition starts again from its floorplan.
+
+The same commit raises the partition's hold margin for the clock tree and
+global route repairs from 8 to 12 ps. On a005f64 the extracted route read
+hold 5.2 ps under global route (+8.00 to +2.82 ps), under the ECO stage's
+3 ps margin, and the stage then routed every wire again for 2 delay cells,
+which took as long as the route itself.

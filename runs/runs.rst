@@ -254,6 +254,16 @@ FF.
      - not run
      - 44,332
      - 8,823 core
+   * - `Injection and reset mends`_
+     - lane_quad
+     - whole sign-off of the finished a005f64 partition: SIGNOFF FAIL, 28 passed, goals failed on the die area (16,460 um2, at most 16,265)
+     - +54.5
+     - 0
+     - +1.74
+     - 0
+     - 0
+     - 44,332
+     - 16,460 die
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst

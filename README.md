@@ -212,12 +212,18 @@ figures above is its own. Open:
   Collisions). Every case of these passes in the bench, in both revisions,
   and fails on the RTL before the mends (run records, Injection and reset
   mends). The partition's layout of cd7ae0c reached detailed routing and was
-  stopped for the mend after it. The partition of the current RTL has routed
-  clean (12,338 s at eight threads), and its ECO stage was routing when the
-  session that ran it ended (run records, Injection and reset mends). Its
-  final stage and views, the top and the ECO revision follow. `make signoff`
-  then runs the whole sign-off with `--record`, and again with `--release` on
-  the same build.
+  stopped for the mend after it. The partition of the current RTL was
+  finished (routed clean, then its ECO stage routed every wire again), and
+  its whole sign-off run passed every check but the outline goal: the flow
+  had derived the die from the mended netlist, which took the next row pair,
+  181.44 x 90.72 um (16,460 um2, at most 16,265), and the top's outline with
+  it (run records, Injection and reset mends). The partition's settings now
+  hold the outline fixed at RTL freeze, and its layout starts again from the
+  floorplan; the top and the ECO revision follow. The top's clock tree stage
+  now takes delay buffers out of the `clk_axi` chain when a step overshoots,
+  which stopped the stage on both earlier top builds of this RTL. `make
+  signoff` then runs the whole sign-off with `--record`, and again with
+  `--release` on the same build.
 - The design rule limits (a slew limit of 320 ps and a fanout limit of 80 in
   every level's constraints) also wait for that build. Two candidate builds
   of the earlier RTL closed them at the top (sign-off's `clocks`, `slack` and
