@@ -344,3 +344,25 @@ global route repairs from 8 to 12 ps. On a005f64 the extracted route read
 hold 5.2 ps under global route (+8.00 to +2.82 ps), under the ECO stage's
 3 ps margin, and the stage then routed every wire again for 2 delay cells,
 which took as long as the route itself.
+
+The partition of a005f64 with the fixed outline, at eight threads, up to
+global route (stage reports):
+
+=======================  ==============================
+Stage                    a005f64, outline fixed
+=======================  ==============================
+floorplan                die 180.36 x 90.18 um, placed
+                         estimate 53.1% of the core
+placement                +104.2 ps, 53%
+clock tree               +24.8 ps, hold +11.93,
+                         44,639 cells
+global route             +22.5 ps, hold +11.66,
+                         44,744 cells, 56%,
+                         0 overflow
+=======================  ==============================
+
+Against the derived outline's build, the 12 ps hold margin added 414 cells
+by global route (44,744 against 44,330), and Vt R cells rose from 6.2% to
+7.1%. The worst setup path after placement is the burst generator's
+``remaining`` count, as before. Its detailed route started at 19:33 and is
+stopped with the session; it starts again from the global route database.

@@ -264,6 +264,16 @@ FF.
      - 0
      - 44,332
      - 16,460 die
+   * - `Injection and reset mends`_
+     - lane_quad
+     - global route of a005f64 with the outline fixed (38b1831), the flow's figures
+     - +22.5
+     - 0
+     - +11.66
+     - 0
+     - not run
+     - 44,744
+     - 8,845 core
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst
