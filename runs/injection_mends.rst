@@ -5,8 +5,9 @@ Five faults in the injection path and the resets were found against the
 specification and the AXI standard. Each got a bench case first, in the runs
 that already exist, and the RTL was then mended in both levels. This record
 gives the cases, the mends, the function sign-off of the mended RTL and the
-layouts started from it. No layout of the mended RTL is finished, so nothing
-here is a sign-off figure of a layout.
+layouts started from it. Of the mended RTL's layouts only the partition's
+with the fixed outline is finished and signed off; the figures of the other
+layouts here are the flow's, or those of a void run, as each says.
 
 Faults and mends
 ----------------
@@ -364,5 +365,92 @@ global route             +22.5 ps, hold +11.66,
 Against the derived outline's build, the 12 ps hold margin added 414 cells
 by global route (44,744 against 44,330), and Vt R cells rose from 6.2% to
 7.1%. The worst setup path after placement is the burst generator's
-``remaining`` count, as before. Its detailed route started at 19:33 and is
-stopped with the session; it starts again from the global route database.
+``remaining`` count, as before. Its first detailed route was stopped with
+the session that started it, and it started again from the global route
+database.
+
+Partition with the fixed outline, route to views
+------------------------------------------------
+
+The detailed route, at eight threads, routed clean in 9,548 s (17,325
+violations after iteration 0, 0 after iteration 4). The ECO stage's
+extracted wires read setup +42.51 ps and hold +4.91 ps at FF, so the 12 ps
+hold margin left no endpoint under the stage's 3 ps. Four pins were over the
+cells' 320 ps of slew, all on one scan net: the QN of
+``g_lane[2].u_tx/u_fifo/g_entry[1].value[34]$_DFF_P_`` drives two local
+gates at 320.7 ps and the scan input of
+``g_lane[2].u_rx/u_aligner/previous[20]$_DFF_P_`` at 329.6 ps. The stage
+resized that flop to SDFHx2 and then routed all 44,573 signal nets again,
+at fourteen threads, clean in 8,259 s (17,431 violations after iteration
+0, 11 after iterations 4 and 5, 0 after iteration 6). Fourteen threads took
+iteration 0 in 21 min 54 s against 32 min 40 s at eight. After the route
+the stage read setup +41.01 ps and hold +3.29 ps, and one scan input at
+288.9 ps, over its own 288 ps limit and under the constraints' 320 ps
+(``g_lane[2].u_tx/u_queue/g_entry[7].value[34]$_DFF_P_/SI``). The
+finishing stage (273 s) reported the same slacks and no pin over the
+constraints' limits: 44,744 cells without taps, fill and macros, 56%
+utilization, Vt L 92.2%, R 7.1%, SL 0.7%. The views were written one
+corner a session, as before.
+
+The placement and global route repairs keep 10% of slew against the routed
+wires (``repair_margin``), and the routed scan net above read 14% over its
+estimate. A wider margin would spare the stage its second route; it enters
+only with the next layout of the partition, since it changes every stage
+from placement on.
+
+The layout picture of the finished partition is
+``runs/images/lane_quad_a005f64_fixed_final.png``.
+
+The partition's whole sign-off run (``signoff-whole-lane_quad``, six cores,
+2,024 s, beside the top's stages up to global route) ended in SIGNOFF PASS
+with 29 checks passed and ``goals`` among them (die 16,265 um2). Its
+figures: setup +41.007 ps at SS and hold +3.291 ps at FF, 40,240 timed
+endpoints, 285,188 um of wire, 0 router and DRC violations (20,511 markers
+in the 15 rules that stock blocks break too, on 38 of 190 windows), 37.05 mW
+on the workload, 0.23% static drop, clock latency 243.5 ps and clock skew
+38.1 ps at SS. The bench passed 15 of 15 items with 1.0 dword per cycle and
+22 cycles of latency, coverage 100% of lines and 99.5% of branches, mutants
+29 of 30 (the long event counter's survivor, as before) and 20 of 20. The
+excerpt is ``runs/reports/lane_quad_a005f64_fixed_signoff.txt``. The run was
+made without ``--record``, so ``runs/signoff.csv`` still holds Release 1.0's
+figures.
+
+The top from the final views of this partition, at twelve threads, up to
+global route: floorplan 11 s, power grid 136 s, global placement 119 s,
+placement 222 s, clock tree 298 s (``clk_axi`` balanced at -8.0 ps after
+three steps of its delay chain, inside the 12 ps tolerance; setup -5.2 ps
+and hold +19.4 ps after the stage's repair) and global route 541 s (setup
++36.65 ps, hold +19.58 ps, 0 overflow, 24,076 cells, 63%). Its detailed
+route was stopped at its start with the session, and starts from the global
+route database.
+
+Early top on the fixed outline
+------------------------------
+
+While the partition routed again, the top was built up to global route from
+the partition's views of its clock tree stage (``PARTITION_SOURCE=6_cts``,
+four threads, build folder ``alavus_xbar_6_cts``), to try the top's own
+stages on the fixed partition outline. Its floorplan derived the frozen die,
+410.832 x 274.320 um, at an effective utilization of 0.619. The clock tree
+stage's hold repair put in 3,714 delay cells (worst hold -60.3 ps before,
++20.0 ps after). Global route read setup +43.07 ps and hold +20.01 ps with
+0 overflow. Its hold is not a figure of the layout, since the final views'
+clock latency differs from the clock tree stage's.
+
+Kept wires, a probe
+-------------------
+
+The ECO stage was run once among kept wires (``eco_keep_wires`` 1 in a
+scratch copy of the settings, six threads) on the routed database of the
+derived-outline partition, which is void for sign-off but routed clean. It
+read hold +2.82 ps, put in 2 delay cells, and started the route among kept
+wires. The router's pin access took 5 min 39 s, as in the full route, and
+its iteration 0 walked every region of the die: at 30% it read 499
+violations after 11 min 46 s, where the full route of the same database
+read 3,631 after 6 min 45 s. At 35% it stopped on
+``u_regs/g_lane[3].g_counter[5].u_counter/count[17]$_SDFFE_PP0N_/SE``
+without an access point (DRT-1231), on a scan enable net that the ECO had
+not touched, and the probe was stopped at 40%, 16 min 19 s in. In this
+router a route among kept wires takes no less time than a route of every
+wire, so the kept-wire setting would save nothing on either level even
+where it routed clean.

@@ -274,6 +274,26 @@ FF.
      - not run
      - 44,744
      - 8,845 core
+   * - `Injection and reset mends`_
+     - lane_quad
+     - whole sign-off of the finished a005f64 partition with the outline fixed (38b1831): SIGNOFF PASS, 29 passed
+     - +41.0
+     - 0
+     - +3.29
+     - 0
+     - 0
+     - 44,744
+     - 16,265 die
+   * - `Injection and reset mends`_
+     - alavus_xbar
+     - global route of a005f64 on the finished partition's views, the flow's figures
+     - +36.65
+     - 0
+     - +19.58
+     - 0
+     - not run
+     - 24,076
+     - 69,683 core
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First placement: first_placement.rst

@@ -29,8 +29,8 @@ flush, reset simulation and physical checks, and the frozen partition check's
 failure on a changed hash. The figures in this file are Release 1.0's, on
 the RTL of commit 1348e2a. The current commit changes the RTL of both levels
 (the injection and reset mends of commit cd7ae0c and the one after it) and
-adds design rule limits to the constraints. Its layout is not finished, and it
-is not signed off (Open).
+adds design rule limits to the constraints. Its partition is laid out, its
+top and ECO revision are not, and it is not signed off (Open).
 
 ![alavus_xbar_eco after finishing, release build](doc/images/alavus_xbar_eco_final.png)
 
@@ -211,19 +211,20 @@ figures above is its own. Open:
   (specification, Injection, and Clocks, resets and modes; interface,
   Collisions). Every case of these passes in the bench, in both revisions,
   and fails on the RTL before the mends (run records, Injection and reset
-  mends). The partition's layout of cd7ae0c reached detailed routing and was
-  stopped for the mend after it. The partition of the current RTL was
-  finished (routed clean, then its ECO stage routed every wire again), and
-  its whole sign-off run passed every check but the outline goal: the flow
-  had derived the die from the mended netlist, which took the next row pair,
-  181.44 x 90.72 um (16,460 um2, at most 16,265), and the top's outline with
-  it (run records, Injection and reset mends). The partition's settings now
-  hold the outline fixed at RTL freeze, and its layout starts again from the
-  floorplan; the top and the ECO revision follow. The top's clock tree stage
-  now takes delay buffers out of the `clk_axi` chain when a step overshoots,
-  which stopped the stage on both earlier top builds of this RTL. `make
-  signoff` then runs the whole sign-off with `--record`, and again with
-  `--release` on the same build.
+  mends). The partition of the current RTL is laid out again with the outline
+held fixed at RTL freeze (180.36 x 90.18 um), routed clean, and finished
+with its views: the flow read setup +41.01 ps and hold +3.29 ps on its
+extracted wires (run records, Injection and reset mends, Partition with the
+fixed outline). Its whole sign-off run ended in SIGNOFF PASS, 29 passed:
+setup +41.007 ps at SS, hold +3.291 ps at FF, 37.05 mW, 0.23% static drop,
+clock skew 38.1 ps, 22 cycles of latency, coverage 100% and 99.5%, mutants
+29 of 30 and 20 of 20 (runs/reports, lane_quad a005f64 fixed signoff). That
+run was not made with `--record` or `--release`.
+The top was built from those views up to global route (setup +36.65 ps,
+hold +19.58 ps, 0 overflow, 24,076 cells); its detailed route, ECO stage
+and finishing, the ECO revision and the sign-off of both follow. `make
+signoff` then runs the whole sign-off with `--record`, and again with
+`--release` on the same build.
 - The design rule limits (a slew limit of 320 ps and a fanout limit of 80 in
   every level's constraints) also wait for that build. Two candidate builds
   of the earlier RTL closed them at the top (sign-off's `clocks`, `slack` and
@@ -241,7 +242,11 @@ figures above is its own. Open:
   kept wires read 1,533 violations after iteration 0 and 1,177 after
   iteration 1, 461 of them M1 spacing both times, and M1 carries no routed
   wire there; it was stopped there (run records, Injection and reset mends).
-  Why the kept wires read so is not known.
+  Why the kept wires read so is not known. A later probe on a routed
+  partition showed that a route among kept wires takes no less time in this
+  router: its iteration 0 walked the whole die, slower than a route of
+  every wire, and stopped at a scan enable pin without access (run records,
+  Injection and reset mends, Kept wires, a probe).
 - On the earlier RTL's partition 11 pins of one 63-load net stayed between
   the ECO stage's 288 ps and the constraints' 320 ps after its driver was
   resized to BUFx24.
